@@ -7,7 +7,7 @@ package fec_pkg;
   localparam int K_SYM = 514;
   localparam int T_CORR = 15;
   localparam int N_SYN = 2 * T_CORR;
-  localparam int GF_POLY = 11'h409;
+  localparam int GF_POLY = 'h409;
 
   // ingress framing
   localparam int BEAT_SYMS = 10;
