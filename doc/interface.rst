@@ -184,11 +184,21 @@ consecutive cycles with ``*_valid`` high, and frames may follow each other with 
 
 Every byte leaves a node two ``ring_clk`` cycles after it arrived. A request with ``HOP`` above zero
 leaves with ``HOP`` decremented by one. A request with ``HOP`` zero is executed by this node and leaves
-as a response with ``HOP`` zero: a read response carries the register's value in ``DATA``, and a write
-response carries the written data. A response passes every later node unchanged. A frame that is cut
-short (``ring_in_valid`` low before its seventh byte) is passed on as it arrived, with ``HOP``
-decremented if it got that far, and is executed by no node. While ``ring_rst_n`` is low,
-``ring_out_valid`` is low and incoming bytes are dropped.
+as a response with ``HOP`` zero. A read response carries the register's value in ``DATA``, sampled when
+the ``ADDR`` byte leaves, and a write response carries the written data. A write takes effect one cycle
+after its seventh byte, so a read right behind it sees the new value. A response passes every later node
+unchanged.
+
+A frame that is cut short (``ring_in_valid`` low before its seventh byte) is executed by no node. It is
+passed on with ``HOP`` decremented if it got that far. Because a byte leaves before the frame is
+complete, a cut request with ``HOP`` zero still leaves marked as a response, and a cut read carries read
+data in the ``DATA`` bytes that got through.
+
+``ring_out_valid`` is low from the fourth ``ring_clk`` edge after ``ring_rst_n`` falls until the reset
+ends. After the reset, a node drops incoming bytes until it sees a cycle with ``ring_in_valid`` low, so a
+frame that starts in the first cycle after the reset is dropped whole. The first frame taken is one
+whose ``CMD`` byte is sampled at the fourth edge after the reset ends, or later, behind a cycle with
+``ring_in_valid`` low.
 
 Registers
 ---------
@@ -279,15 +289,17 @@ Collisions and ordering
    * - A counter event in the cycle of a snapshot with clear
      - The snapshot holds the counts before that cycle, and the event is counted after the clear, so it
        appears in the next snapshot.
-   * - A write to ``SNAPSHOT`` while a snapshot is in progress
-     - Ignored, and bit 16 reads 1 until the first one completes.
+   * - A write to ``SNAPSHOT`` while a snapshot is in progress, or while the core is in reset
+     - Ignored. Bit 16 reads 1 from the accepted write until that snapshot completes or is dropped.
    * - A ring write to a configuration register during a codeword
      - The codeword keeps the values that were in force at its first beat. The new value applies from
-       the first start that the core sees after the transfer completes.
+       the first start that the core sees after the transfer completes. Every write to ``CONTROL``,
+       ``RETRY_THRESHOLD`` or ``RETRY_LIMIT`` sends the configuration again, and writes made while the
+       core is in reset are sent when it ends.
    * - A core reset in any cycle of a snapshot transfer
-     - The readable counters hold either the old snapshot or a complete new one, never a mix. A snapshot
-       cut by the reset completes with the counts as the reset left them (zero), or is dropped and
-       bit 16 clears.
+     - The readable counters keep the old snapshot, never a mix. A snapshot cut by the reset is dropped,
+       bit 16 clears and the completed count does not advance. A snapshot written after the reset has
+       ended reads the cleared counters.
    * - A start inside a codeword
      - The open codeword is abandoned (see Ingress). The new codeword reuses its buffer slot.
    * - ``in_valid`` gaps
@@ -318,6 +330,14 @@ Resets
    * - both
      - as above
      - Both effects. Ingress opens once both have ended and the configuration has reached the core.
+
+Both clocks must run during either reset. The minimum for ``rst_n`` comes from the ring side, which
+must sample the core's reset level at least once through its synchronizer (4 ns + 3 x 0.889 ns = 6.7 ns,
+so 8 core cycles and 3 ring cycles leave a margin). The minimum for ``ring_rst_n`` keeps the ring logic
+in reset for two edges, so an acknowledge still crossing from the core cannot be taken for a new one.
+
+After ``rst_n`` rises with the ring out of reset, ingress opens within 4 ring cycles plus 7 core cycles
+and two crossing delays, about 25 core cycles. Beats before then are dropped, a start included.
 
 No port accepts a transfer while the logic behind it is in reset. ``bus_out`` keeps following
 ``bus_in`` through every reset.
