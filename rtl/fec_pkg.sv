@@ -20,7 +20,7 @@ package fec_pkg;
   localparam int N_PATTERN = 8;
 
   // Chien search positions per cycle (10 to 16)
-  localparam int CHIEN_PAR = 12;
+  localparam int CHIEN_PAR = 10;
   localparam int CHIEN_CYCLES = (N_SYM + CHIEN_PAR - 1) / CHIEN_PAR;
 
   // riBM
