@@ -57,7 +57,7 @@ that covers it. A status of "open" means that test or run has not passed yet.
      - medium
      - The holding register has no reset, and the ring side ignores the handshake while the core is in
        reset and restarts it afterwards.
-     - Bench run ``reset_min``: a core reset in each cycle of a snapshot transfer.
+     - Bench run ``snapshot_reset``: a core reset in each cycle of a snapshot transfer.
    * - R7
      - Beat 54 has no partner in the reliability store, so its word is never written before the Chien
        search needs it after a pause.
@@ -106,7 +106,7 @@ that covers it. A status of "open" means that test or run has not passed yet.
      - medium
      - Thresholds and enables are latched at the first beat, and ingress stays closed after a core reset
        until the configuration has reached the core.
-     - Bench runs ``core_reset`` and ``config``.
+     - Bench runs ``core_reset`` (a start in the first cycle after the reset), ``config`` and ``config_reset``.
    * - S3
      - A word with S0 nonzero and S1 to S29 zero gives a locator of degree 0 with no roots, so the tile
        reports it valid with weight 0 and it leaves uncorrected with ``out_uncorr`` low.
