@@ -258,13 +258,132 @@ def retry_word(rng, low_count, errors):
     return word
 
 
+def exact(rng, value, reliability):
+    """A decision whose weakest PAM4 distance is exactly the reliability given."""
+    levels = levels_of(value)
+    distances = [rng.randint(reliability, 7) for _ in levels]
+    distances[rng.randrange(5)] = reliability
+    return value, fields_of(rng, levels, distances)
+
+
+def toward(rng, hard, second, reliability):
+    """Soft fields of a hard decision whose second choice is the given one-level neighbour."""
+    hard_levels = levels_of(hard)
+    second_levels = levels_of(second)
+    moved = [i for i in range(5) if hard_levels[i] != second_levels[i]]
+    i = moved[0]
+    distances = [rng.randint(max(3, reliability + 1), 7) for _ in hard_levels]
+    distances[i] = reliability
+    sides = [plain_side(rng, level) for level in hard_levels]
+    sides[i] = int(second_levels[i] > hard_levels[i])
+    symbol = (hard, fields_of(rng, hard_levels, distances, sides))
+    if len(moved) != 1 or fm.ingress_symbol(symbol[1]).flip != hard ^ second:
+        raise ValueError("second choice is not a neighbouring level")
+    return symbol
+
+
+def chase_winner_word(rng, mask, others=15, zero_sum=False):
+    """Only pattern mask leaves at most 15 errors: tracked symbols in the mask are wrong with a right
+    second choice, the others are right, and every other error is more reliable than all three."""
+    step = next(k for k in range(fm.STEPS) if fm.pattern_of_step(k) == mask)
+    note = f"{others + bin(mask).count('1')} errors, Chase winner at step {step}"
+    word = new_word(rng, note + (", error values summing to zero" if zero_sum else ""))
+    for m, index in enumerate(word.free(rng, fm.TRACKED)):
+        if (mask >> m) & 1:
+            word.put(index, slip(rng, word.code[index], 0))
+        else:
+            word.put(index, weak(rng, word.code[index], 0))
+
+    # With zero_sum the errors left after the flips sum to zero, so S0 of the winning pattern is zero
+    # and its key equation meets a zero discrepancy in its first iteration.
+    values = [rng.randrange(1, gf.SIZE) for _ in range(others)]
+    while zero_sum:
+        values[-1] = 0
+        for value in values[:-1]:
+            values[-1] ^= value
+        if values[-1]:
+            break
+        values[0] = rng.randrange(1, gf.SIZE)
+
+    # one error in each of the ten positions of a Chien search cycle, the rest anywhere
+    lanes = [word.free(rng, 1, range(lane, rs.N, 10))[0] for lane in range(10)]
+    for index in lanes:
+        word.used.add(index)
+    for index, value in zip(lanes + word.free(rng, others - len(lanes)), values):
+        word.put(index, corrupt(rng, word.code[index], word.code[index] ^ value, 1, 4))
+    word.expect = {"corrected": True, "mask": mask, "winner": step, "count": others + bin(mask).count("1")}
+    return word
+
+
+def contest_word(rng, m, margin):
+    """Two codewords 31 symbols apart: the hard decisions are 15 symbols from the first, and flipping
+    tracked symbol m reaches 15 symbols from the second. Only step 0 and that flip are valid, and the
+    weights decide, with the flip's weight set margin below the hard decisions' (a tie goes to step 0)."""
+    first = rs.encode([rng.randrange(gf.SIZE) for _ in range(rs.K)])
+    while True:
+        shift = rng.randrange(rs.K)
+        span = [rs.index_of(shift + j) for j in range(rs.NSYN + 1)]
+        before = [i for i in range(rs.N) if i < span[-1]]
+        after = [i for i in range(rs.N) if i > span[0]]
+        if len(before) >= 2 and len(after) >= 2:
+            break
+    j = rng.randrange(rs.NSYN + 1)
+    tracked = span[j]
+    flip = 1 << (2 * rng.randrange(5))
+    scale = gf.div(flip, rs.GENERATOR[j])
+    second = list(first)
+    for i, c in enumerate(rs.GENERATOR):
+        second[rs.index_of(shift + i)] ^= gf.mul(scale, c)
+
+    flip_step = next(k for k in range(fm.STEPS) if fm.pattern_of_step(k) == 1 << m)
+    winner = flip_step if margin > 0 else 0
+    word = Word(list(second if winner else first), list(first),
+                [strong(rng, value)[1] for value in first],
+                f"31-symbol contest between step 0 and step {flip_step}, margin {margin}")
+    word.put(tracked, toward(rng, first[tracked], second[tracked], 0))
+    others = [i for i in span if i != tracked]
+    rng.shuffle(others)
+    near_first, near_second = others[:15], others[15:]
+
+    # the two right symbols tracked with it, placed so that it is tracked symbol m
+    early = rng.sample(before, m)
+    late = rng.sample(after, fm.TRACKED - 1 - m)
+    for index in early + late:
+        word.put(index, weak(rng, first[index], 0))
+
+    # weights: near_first symbols are roots for the flip, near_second ones for step 0
+    step0 = [rng.randint(1, 7) for _ in near_second]
+    while not len(near_first) <= sum(step0) - margin <= 7 * len(near_first):
+        step0 = [rng.randint(1, 7) for _ in near_second]
+    target = sum(step0) - margin
+    flipped = [rng.randint(1, 7) for _ in near_first]
+    while sum(flipped) != target:
+        i = rng.randrange(len(flipped))
+        flipped[i] = max(1, min(7, flipped[i] + (1 if sum(flipped) < target else -1)))
+    for index, reliability in zip(near_first, flipped):
+        word.put(index, exact(rng, first[index], reliability))
+    for index, reliability in zip(near_second, step0):
+        word.put(index, exact(rng, second[index], reliability))
+    word.expect = {"corrected": True, "winner": winner, "count": 16 if winner else 15}
+    return word
+
+
 # Stimulus
 
 class Stimulus:
-    def __init__(self, rng):
+    def __init__(self, rng, control=None):
         self.rng = rng
         self.lines = []
         self.words = []
+        self.writes = []
+        self.control = control
+        self.controls = []
+
+    def write(self, index, value):
+        """Ring write that reaches the core before the next line."""
+        self.writes.append((len(self.lines), index, value))
+        if index == fm.REG_CONTROL:
+            self.control = value & 3
 
     def idle(self, count, noise=False):
         for _ in range(count):
@@ -276,12 +395,15 @@ class Stimulus:
     def beat(self, data, start=0):
         self.lines.append((1, start, data))
 
-    def word(self, word, gaps=None, noise=False, beats=fm.BEATS):
-        """Beats of one codeword, gaps[b] idle cycles ahead of beat b."""
+    def word(self, word, gaps=None, noise=False, beats=fm.BEATS, writes=None):
+        """Beats of one codeword, gaps[b] idle cycles and the ring writes writes[b] ahead of beat b."""
         self.words.append(word)
+        self.controls.append(self.control)
         for b, data in enumerate(word.beats(self.rng)[:beats]):
             if gaps and gaps.get(b):
                 self.idle(gaps[b], noise)
+            if writes and b in writes:
+                self.write(*writes[b])
             self.beat(data, int(b == 0))
 
 
@@ -297,18 +419,21 @@ class Case:
 
 def run(case):
     block = fm.FecBlock(case.control, case.threshold, case.limit)
-    for valid, start, data in case.stimulus.lines:
+    writes = list(case.stimulus.writes)
+    for line, (valid, start, data) in enumerate(case.stimulus.lines):
+        while writes and writes[0][0] == line:
+            block.write_register(*writes.pop(0)[1:])
         block.cycle(valid, start, data)
     return block
 
 
 def check_intent(case, block):
     # Words cut short by an early start carry no expectation.
-    completed = [w for w in case.stimulus.words if w.expect]
+    completed = [(w, c) for w, c in zip(case.stimulus.words, case.stimulus.controls) if w.expect]
     if len(completed) != len(block.results):
         raise AssertionError(f"{case.name}: {len(block.results)} results for {len(completed)} words")
-    chase_en = (case.control >> 1) & 1
-    for word, result in zip(completed, block.results):
+    for (word, control), result in zip(completed, block.results):
+        chase_en = ((case.control if control is None else control) >> 1) & 1
         expect = word.expect
         name = f"{case.name}: {word.note}"
         if expect.get("corrected") and (chase_en or "mask" not in expect):
@@ -325,6 +450,8 @@ def check_intent(case, block):
                 raise AssertionError(f"{name}: meant to be uncorrectable")
         if "low" in expect and result.low_count != expect["low"]:
             raise AssertionError(f"{name}: {result.low_count} low symbols")
+        if "retry" in expect and result.retry != expect["retry"]:
+            raise AssertionError(f"{name}: retry {result.retry}")
 
 
 # Cases
@@ -348,8 +475,21 @@ def workload_case():
               retry_word(rng, 16, 10), retry_word(rng, 17, 11), plain_word(rng, 15, 3)]
     for word in words:
         stim.word(word)
+
+    # A Chase winner at every walk step, each step twice in a row so that its tile wins in both result
+    # banks, with a weight contest between two codewords after every second pair.
+    contests = [contest_word(rng, i % fm.TRACKED, (2, 1, 0, -1, -2)[i % 5]) for i in range(20)]
+    for rep in range(5):
+        for step in range(fm.STEPS):
+            for _ in range(2):
+                stim.word(chase_winner_word(rng, fm.pattern_of_step(step)))
+            if step % 2:
+                stim.word(contests.pop())
+    for step in range(fm.STEPS):
+        stim.word(chase_winner_word(rng, fm.pattern_of_step(step), zero_sum=True))
     return Case("workload", 0x3, 3, 16,
-                "Back-to-back codewords at full rate with 0 to 20 errors, Chase and edge cases.", stim)
+                "Back-to-back codewords at full rate with 0 to 20 errors, Chase winners at every step, "
+                "weight contests between two codewords, and edge cases.", stim)
 
 
 def gaps_case():
@@ -445,7 +585,33 @@ def config_case():
                 stim)
 
 
-CASE_BUILDERS = (workload_case, gaps_case, noncodeword_case, config_case)
+def switch_case():
+    rng = random.Random(0x5705)
+    stim = Stimulus(rng, 0x3)
+
+    def weak_word(mask, retry):
+        word = chase_winner_word(rng, mask)
+        add_weak(word, rng, 10, 1, 2)
+        word.expect["retry"] = retry
+        return word
+
+    # CONTROL changes inside the first word of each pair, whose last beat the second word follows
+    # directly, so the first word's retry and Chase settings are still in use when the second starts.
+    stim.word(plain_word(rng, 3, 0))
+    stim.word(weak_word(1, 1), writes={20: (fm.REG_CONTROL, 0x0)})
+    stim.word(weak_word(2, 0))
+    stim.word(weak_word(4, 0), writes={30: (fm.REG_CONTROL, 0x3)})
+    stim.word(plain_word(rng, 2, 0))
+    stim.word(weak_word(3, 1), writes={40: (fm.REG_CONTROL, 0x2)})
+    stim.word(weak_word(6, 0))
+    stim.word(weak_word(5, 0), writes={10: (fm.REG_CONTROL, 0x1)})
+    stim.word(weak_word(7, 1))
+    stim.idle(4)
+    return Case("switch", 0x3, 3, 16,
+                "CONTROL written inside a codeword that the next one follows back to back.", stim)
+
+
+CASE_BUILDERS = (workload_case, gaps_case, noncodeword_case, config_case, switch_case)
 
 
 # Files
@@ -461,13 +627,17 @@ def case_files(case, block):
     data = [beat for result in block.results for beat in result.beats()]
     info = [result.info() for result in block.results]
     counters = [block.counters[name] for name in fm.COUNTER_NAMES]
-    return {
+    files = {
         "stim.hex": hex_lines(stim, 76),
         "config.hex": hex_lines(config, 8),
         "expect_data.hex": hex_lines(data, 25),
         "expect_info.hex": hex_lines(info, 8),
         "expect_counters.hex": hex_lines(counters, 8),
     }
+    if case.stimulus.writes:
+        writes = [(line << 48) | (index << 32) | value for line, index, value in case.stimulus.writes]
+        files["writes.hex"] = hex_lines(writes, 16)
+    return files
 
 
 def readme(rows):
@@ -488,6 +658,10 @@ def readme(rows):
         "reference model giving the expected outputs. Regenerate them with ``python3 model/gen_cases.py``\n"
         "rather than editing them. Each case starts from a core reset, with counters at zero and its\n"
         "configuration loaded before the first stimulus line.\n\n"
+        "A case with ``writes.hex`` also writes ring registers while it runs. Each line, 16 hex digits,\n"
+        "holds the stimulus line in bits 63:48, the register index in bits 39:32 and the value in bits\n"
+        "31:0. The write must complete, and the configuration reach the core, after the stimulus lines\n"
+        "before that line and before that line itself, so the bench holds ingress idle meanwhile.\n\n"
         ".. list-table::\n"
         "   :header-rows: 1\n\n"
         "   * - Case\n"

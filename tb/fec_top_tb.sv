@@ -9,6 +9,7 @@ module fec_top_tb;
   localparam int BEATS = 55;
   localparam int MAX_BEATS = MAX_CW * BEATS;
   localparam int SLOTS = 3;
+  localparam int MAX_WRITES = 16;
 
   // checking windows
   localparam int RETRY_MAX = 5;
@@ -151,6 +152,8 @@ module fec_top_tb;
   int cw_start [SLOTS * MAX_CW];
   int cw_end [SLOTS * MAX_CW];
   int line_total [SLOTS];
+  logic [63:0] write_mem [SLOTS * MAX_WRITES];
+  int write_total [SLOTS];
   int cw_total [SLOTS];
   string case_name [SLOTS];
 
@@ -776,6 +779,7 @@ module fec_top_tb;
     logic [31:0] sums [6];
     bit open;
     int open_beats;
+    int fd;
     dir = {"tests/cases/", name, "/"};
     case_name[slot] = name;
     require_file({dir, "stim.hex"});
@@ -805,6 +809,24 @@ module fec_top_tb;
     end
     cw_total[slot] = n;
     $readmemh({dir, "expect_data.hex"}, data_mem, slot * MAX_BEATS);
+
+    // optional ring writes, each due before its stimulus line
+    write_total[slot] = 0;
+    for (int i = 0; i < MAX_WRITES; i++) begin
+      write_mem[slot * MAX_WRITES + i] = '1;
+    end
+    fd = $fopen({dir, "writes.hex"}, "r");
+    if (fd != 0) begin
+      $fclose(fd);
+      $readmemh({dir, "writes.hex"}, write_mem, slot * MAX_WRITES);
+      while (write_total[slot] < MAX_WRITES && write_mem[slot * MAX_WRITES + write_total[slot]] !== '1) begin
+        if (write_total[slot] > 0 &&
+            write_mem[slot * MAX_WRITES + write_total[slot]][63:48] < write_mem[slot * MAX_WRITES + write_total[slot] - 1][63:48]) begin
+          fail($sformatf("case %s: ring writes out of line order", name));
+        end
+        write_total[slot] = write_total[slot] + 1;
+      end
+    end
 
     // codeword spans and a check of the files against the framing rules
     for (int i = 0; i < 6; i++) begin
@@ -865,8 +887,8 @@ module fec_top_tb;
                        counter_mem[slot * 6 + i], sums[i]));
       end
     end
-    $display("case %s: %0d lines, %0d codewords, CONTROL %h threshold %0d limit %0d", name, lines, n,
-             config_mem[slot * 4], config_mem[slot * 4 + 1], config_mem[slot * 4 + 2]);
+    $display("case %s: %0d lines, %0d codewords, %0d ring writes, CONTROL %h threshold %0d limit %0d", name, lines, n,
+             write_total[slot], config_mem[slot * 4], config_mem[slot * 4 + 1], config_mem[slot * 4 + 2]);
   endtask
 
   // ingress
@@ -945,9 +967,35 @@ module fec_top_tb;
     end
   endtask
 
+  // The case's ring writes due at a line are made with ingress idle, and the configuration is given
+  // time to reach the core before the line is driven.
+  task automatic apply_writes(input int slot, input int line);
+    logic [63:0] entry;
+    bit any;
+    any = 1'b0;
+    for (int i = 0; i < write_total[slot]; i++) begin
+      entry = write_mem[slot * MAX_WRITES + i];
+      if (int'(entry[63:48]) == line) begin
+        if (!any) begin
+          apply_idle();
+        end
+        any = 1'b1;
+        reg_write(entry[39:32], entry[31:0]);
+        expect_reg(entry[39:32], entry[31:0] & (entry[39:32] == REG_CONTROL ? CONTROL_MASK :
+                                                entry[39:32] == REG_THRESHOLD ? THRESHOLD_MASK : LIMIT_MASK),
+                   $sformatf("ring write before line %0d of case %s", line, case_name[slot]));
+      end
+    end
+    if (any) begin
+      wait_ring(CONFIG_SETTLE_RING);
+      @(negedge clk);
+    end
+  endtask
+
   task automatic play_lines(input int slot, input int first, input int last, input bit expect_out);
     for (int line = first; line <= last; line++) begin
       @(negedge clk);
+      apply_writes(slot, line);
       apply_line(slot, line, expect_out);
     end
   endtask
@@ -1133,6 +1181,14 @@ module fec_top_tb;
     drain();
     snapshot(1'b0, values);
     compare_counters(values, acc_packed(), $sformatf("case %s counters", name));
+
+    // CONTROL written inside a codeword that the next one follows back to back
+    load_case(1, "switch");
+    write_config(1);
+    play_case(1);
+    drain();
+    snapshot(1'b0, values);
+    compare_counters(values, acc_packed(), "counters after case switch");
   endtask
 
   // run: ring protocol and registers

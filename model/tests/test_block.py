@@ -120,3 +120,19 @@ def test_retry_decision_boundary():
         assert [r.retry for r in block.results] == expected
         assert [r.low_count for r in block.results] == [16, 17]
         assert block.counters["RETRY_COUNT"] == sum(expected)
+
+
+def test_write_reaches_the_start_that_follows_back_to_back():
+    rng = random.Random(37)
+    stim = gc.Stimulus(rng)
+    first = gc.chase_winner_word(rng, 1)
+    gc.add_weak(first, rng, 10, 1, 2)
+    second = gc.chase_winner_word(rng, 2)
+    gc.add_weak(second, rng, 10, 1, 2)
+    stim.word(first, writes={20: (fm.REG_CONTROL, 0x0)})
+    stim.word(second)
+    assert stim.writes == [(20, fm.REG_CONTROL, 0x0)]
+    assert stim.controls == [None, 0x0]
+    block = gc.run(gc.Case("pair", 0x3, 3, 16, "", stim))
+    assert [(r.uncorr, r.retry) for r in block.results] == [(0, 1), (1, 0)]
+    assert [r.end_line for r in block.results] == [54, 109]
