@@ -1,0 +1,69 @@
+# fec_top: the block, with eight fec_tile copies and six SRAMs
+
+export DESIGN_NAME = fec_top
+export DESIGN_NICKNAME = fec_top
+export PLATFORM = asap7
+
+# sources, in the order of the design file; the tile is a hardened block here
+export VERILOG_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/fec_top.json"))["files"]))')
+export SYNTH_BLACKBOXES = fec_tile
+export SDC_FILE = constraints/fec_top.sdc
+export FEC_SDC = constraints/fec_top.sdc
+
+# hardened tile and SRAM views
+TILE_VIEWS = build/fec_tile/results/asap7/fec_tile/base
+SRAM_VIEWS = $(FLOW_HOME)/platforms/asap7
+export ADDITIONAL_LEFS = $(SRAM_VIEWS)/lef/fakeram_256x64.lef $(TILE_VIEWS)/fec_tile.lef
+export ADDITIONAL_LIBS = $(SRAM_VIEWS)/lib/NLDM/fakeram_256x64.lib $(TILE_VIEWS)/fec_tile_slow.lib
+export GDS_ALLOW_EMPTY = fakeram_256x64
+
+# synthesis
+# Hierarchy is kept down to the smallest module, so that cells carry their unit's
+# name and the GF multipliers are mapped within their own module. The stock adder
+# map and ABC's pre-mapping pass are off because they map slower arithmetic at this
+# size. LVT comes first, so flops and clock buffers are LVT.
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 0
+export ADDER_MAP_FILE =
+export ABC_CLOCK_PERIOD_IN_PS = 889
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# corners for repair; the SRAM has one typical view, so it stands in both
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_VIEWS)/lib/NLDM/fakeram_256x64.lib $(TILE_VIEWS)/fec_tile_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_VIEWS)/lib/NLDM/fakeram_256x64.lib $(TILE_VIEWS)/fec_tile_fast.lib
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+
+# floorplan
+export DIE_AREA = 0 0 508 171
+export CORE_AREA = 1.08 0.54 506.92 170.46
+export FOOTPRINT_TCL = flow/scripts/fec_top_floorplan.tcl
+export MACRO_PLACEMENT_TCL = flow/scripts/fec_top_macros.tcl
+export POST_FLOORPLAN_TCL = flow/scripts/scan_swap.tcl
+export PDN_TCL = flow/scripts/fec_top_pdn.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export PLACE_DENSITY = 0.60
+# Repair buffers on nets that cross a tile row land over the tile, which has no rows,
+# so legalization may move them, by up to a tile height and more than a tile width
+# (in um), into the band, a channel or the rows at the die edge.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {300 100}
+export SCAN_CORE_CHAINS = 16
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = flow/scripts/fec_top_slices.tcl
+export POST_GLOBAL_PLACE_TCL = flow/scripts/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = flow/scripts/place_repair.tcl
+
+# clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = flow/scripts/cts_repair.tcl
+
+# reports
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,52 @@
+# Physical design flow through OpenROAD-flow-scripts, one work folder per level under build/
+
+FLOW_HOME ?= $(error FLOW_HOME must point at the OpenROAD-flow-scripts flow folder)
+NUM_CORES ?= 8
+
+# The platform file sets DONT_USE_CELLS with '=', so only the command line can add to it.
+# DFFHQx4 has no scan twin, so synthesis must use DFFHQN, which the scan swap replaces.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)"
+ORFS_TILE = $(ORFS) DESIGN_CONFIG=flow/fec_tile/config.mk WORK_HOME=build/fec_tile
+ORFS_TOP = $(ORFS) DESIGN_CONFIG=flow/fec_top/config.mk WORK_HOME=build/fec_top
+
+# The top reads the tile through views of its placed database until the tile is
+# routed, so TILE_VIEW_SOURCE moves to 4_cts and then 6_final as the tile advances.
+TILE_VIEW_SOURCE ?= 3_place
+
+.PHONY: tile-synth tile-views tile-floorplan tile-place tile-cts top-synth top-floorplan top-place top-cts synth floorplan place
+
+tile-synth:
+	$(ORFS_TILE) synth
+
+tile-floorplan:
+	$(ORFS_TILE) floorplan
+
+tile-place:
+	$(ORFS_TILE) place
+
+tile-cts:
+	$(ORFS_TILE) cts
+
+tile-views:
+	for corner in slow fast typ; do \
+	  $(ORFS_TILE) run RUN_SCRIPT=flow/scripts/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	    CORNERS=$$corner VIEW_CORNER=$$corner VIEW_SOURCE=$(TILE_VIEW_SOURCE) || exit 1; \
+	done
+
+top-synth: tile-views
+	$(ORFS_TOP) synth
+
+top-floorplan:
+	$(ORFS_TOP) floorplan
+
+top-place:
+	$(ORFS_TOP) place
+
+top-cts:
+	$(ORFS_TOP) cts
+
+synth: tile-synth top-synth
+floorplan: tile-floorplan top-floorplan
+place: tile-place top-place

@@ -1,0 +1,12 @@
+# Setup repair on the placed design, then legalize again
+
+estimate_parasitics -placement
+repair_timing_helper -setup
+detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1

@@ -1,0 +1,80 @@
+# fec_top sign-off configuration
+
+include = "signoff/fec_top.limits.toml"
+design = "designs/fec_top.json"
+
+[files]
+synth = "build/fec_top/results/asap7/fec_top/base/1_2_yosys.v"
+odb = "build/fec_top/results/asap7/fec_top/base/6_final.odb"
+gds = "build/fec_top/results/asap7/fec_top/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/fec_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fec_top.sdc"]
+
+# Scan pins in function mode, where only scan_in and scan_out are live. Chain 16 runs
+# on ring_clk. scan_en reaches scan_out through the gate that holds it low, so in the
+# flow, which leaves scan_en free, each side of that gate gets part of the cycle.
+[[timing.port]]
+name = ["scan_in[16]"]
+modes = ["func"]
+input_ns = [0.0, 1.5]
+
+[[timing.port]]
+name = ["scan_out[16]"]
+modes = ["func"]
+output_ns = [0.0, 1.5]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.3]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.3]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fec_tile"
+lef = "build/fec_tile/results/asap7/fec_tile/base/fec_tile.lef"
+gds = "build/fec_tile/results/asap7/fec_tile/base/6_final.gds"
+lib = { slow = "build/fec_tile/results/asap7/fec_tile/base/fec_tile_slow.lib", typical = "build/fec_tile/results/asap7/fec_tile/base/fec_tile_typ.lib", fast = "build/fec_tile/results/asap7/fec_tile/base/fec_tile_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement, sixteen core chains through the tiles' chains and one ring_clk chain"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "outside pins, each synchronized by two stages in its own domain and then used as a synchronous reset"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "in shift the reset synchronizers are scan flops whose SI comes from their own chain, so the raw resets reach no other register"
+
+# handshakes between the ring registers and the core copies
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_csr/cfg_req*", "u_csr/cfg_ack*", "u_csr/snap_req*", "u_csr/snap_ack*", "u_core_reset_sync/sync_stage2*", "u_ring_reset_sync/sync_stage2*"]
+reason = "request and acknowledge toggles, and each domain's synchronized reset level as seen by the other domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr/cfg_hold*", "u_csr/holding*"]
+reason = "configuration and counter snapshots are held while their toggle crosses, and loaded on the synchronized toggle"
