@@ -2,12 +2,16 @@
 
 SHELL := /bin/bash
 PYTHON ?= python3
-JOBS ?= 8
 SIGNOFF ?= signoff
+SIGNOFF_JOBS ?= 7
+NUM_CORES ?= 7
 
 LEVELS := fec_tile fec_top
+TILE_RESULTS := build/fec_tile/results/asap7/fec_tile/base
+TOP_RESULTS := build/fec_top/results/asap7/fec_top/base
 
-.PHONY: all test ci model-test cases check-cases bench early floorplan-check signoff views clean
+.PHONY: all test model-test cases function function-top function-tile \
+        ci-flow early-tile early-top floorplan-checks signoff clean
 
 all: test
 
@@ -18,17 +22,40 @@ model-test:
 cases:
 	$(PYTHON) model/gen_cases.py
 
-# function: lock, design and bench at both levels
-bench:
-	@for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench -j $(JOBS) --out build/signoff/$$level.bench || exit 1; \
-	done
+# function: lock, design, bench, coverage and mutants; the tile is tested where it stands
+function: function-top function-tile
+
+function-top:
+	$(SIGNOFF) run signoff/fec_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/fec_top.function
+
+function-tile:
+	$(SIGNOFF) run signoff/fec_tile.toml --only lock,design,bench -j 2 --out build/signoff/fec_tile.function
 
 -include flow/flow.mk
 include signoff/scripts/checks.mk
 
-# what CI runs on every landing
-ci test: model-test bench
+# the tile through global placement, its scan chains stitched, and the top's synthesis
+ci-flow:
+	$(MAKE) NUM_CORES=$(NUM_CORES) tile-synth tile-floorplan
+	$(MAKE) -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+	  DESIGN_CONFIG=flow/fec_tile/config.mk WORK_HOME=build/fec_tile $(TILE_RESULTS)/3_3_place_gp.odb
+	$(MAKE) NUM_CORES=$(NUM_CORES) TILE_VIEW_SOURCE=3_3_place_gp top-synth
+
+early-tile:
+	$(SIGNOFF) run signoff/fec_tile.toml --early $(TILE_RESULTS)/3_3_place_gp.odb -j $(SIGNOFF_JOBS) --out build/signoff/fec_tile.early
+
+early-top:
+	$(SIGNOFF) run signoff/fec_top.toml --early $(TOP_RESULTS)/1_2_yosys.v -j $(SIGNOFF_JOBS) --out build/signoff/fec_top.early
+
+floorplan-checks:
+	$(MAKE) check-floorplan LEVEL=fec_tile ODB=$(TILE_RESULTS)/3_3_place_gp.odb
+	$(MAKE) check-floorplan-fault LEVEL=fec_tile ODB=$(TILE_RESULTS)/3_3_place_gp.odb
+
+# what CI runs on every landing: the function checks beside the flow, then the
+# checks that read the flow's results
+test: model-test
+	$(MAKE) -j 2 function-top ci-flow
+	$(MAKE) function-tile early-tile early-top floorplan-checks
 
 clean:
 	rm -rf build/*

@@ -410,10 +410,12 @@ Dispatch and key equation
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 When ``disp_load`` is high at edge t, the tile keeps ``disp_syn``, ``disp_zero`` and ``disp_mask`` as
-its next pattern. A ``kes_start`` at edge s starts the key equation on that pattern, and its locator
-and evaluator are final in the tile and written into result bank b by edge s+34 at the latest, where b
-is the number of ``kes_start`` pulses since reset before this one, modulo 2. The top dispatches the
-next pattern no earlier than s+1.
+its next pattern, and it ignores them in every other cycle. A ``kes_start`` at edge s starts the key
+equation on that pattern: the processing elements load at s+1, iterate at s+2 to s+31, and the locator
+and evaluator are written into result bank b at s+33, where b is the number of ``kes_start`` pulses
+since reset before this one, modulo 2. ``kes_start`` pulses must be at least 32 cycles apart, and the
+top dispatches the next pattern no earlier than s+1. ``rst_n`` is registered at the tile edge, so the
+tile's logic leaves reset one cycle after the port.
 
 When ``disp_zero`` is set, the bank receives locator 1 and evaluator 0, and the processing elements do
 not switch for that codeword.
@@ -422,14 +424,17 @@ Reliability stream and result
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The stream of a codeword is ceil(544/P) consecutive cycles with ``rel_valid`` high, and ``rel_first``
-high in the first. The first stream cycle comes at s+34 or later and before the next ``kes_start``'s
-result is written. Stream cycle c carries the positions of degrees 543-cP-p for p = 0 to P-1; a
+high in the first, and the tile ignores ``rel_data`` and ``rel_tag`` while ``rel_valid`` is low. Streams
+come in ``kes_start`` order, and stream n reads bank n mod 2 (counting ``rel_first`` pulses since
+reset). The first stream cycle comes at s+34 or later, and before bank b is written again by the second
+``kes_start`` after s. A stream may follow the previous one with no gap. Stream cycle c carries the positions of degrees 543-cP-p for p = 0 to P-1; a
 position with a negative degree carries reliability 0 and tag 0 and is ignored.
 
 The tile runs its Chien search in lockstep with the stream. A position is in the change set when it is
 a root of the locator, or when its tag is m+1 and bit m of the pattern's mask is set; a root on a
 flipped symbol counts once. ``res_weight`` is the sum of the reliabilities over the change set and
-``res_count`` its size. ``res_valid`` rises at edge L+6, where L is the edge that samples the last
+``res_count`` its size. Both are defined only when ``res_ok`` is 1, since the search evaluates only
+locator coefficients 0 to 15. ``res_valid`` rises at edge L+6, where L is the edge that samples the last
 stream cycle, and ``res_ok``, ``res_weight`` and ``res_count`` hold from then until the next
 ``res_valid``.
 

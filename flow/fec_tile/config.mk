@@ -35,8 +35,8 @@ export SETUP_SLACK_MARGIN = 0
 # floorplan
 # Whole sites and rows, so that the mirrored copies at the top stay on the grid. The
 # wider bottom margin keeps the M5 pins clear of the M5 straps.
-export DIE_AREA = 0 0 118.8 58.32
-export CORE_AREA = 0.54 1.08 118.26 57.78
+export DIE_AREA = 0 0 140.4 66.96
+export CORE_AREA = 0.54 1.08 139.86 65.88
 export FOOTPRINT_TCL = flow/scripts/fec_tile_floorplan.tcl
 export POST_FLOORPLAN_TCL = flow/scripts/scan_swap.tcl
 export KES_SLICES = 46

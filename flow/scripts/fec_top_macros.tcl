@@ -57,7 +57,7 @@ for {set k 0} {$k < 8} {incr k} {
 # Each pair faces across a shared channel of 10 um: the west SRAM is flipped (FN) so
 # that its pins on the M4 edge look east, the east one stands in N with its pins
 # looking west. The channel holds the hold buffers of both. The reliability store's
-# pair is centered on x = 200 um and the codeword buffer's two pairs fill 292 to 390 um.
+# pair is centered on x = 234 um and the codeword buffer's two pairs fill 341 to 456 um.
 set band_bottom [expr {$south + $tile_height}]
 set band_top $north
 set srams [macros_of fakeram_256x64]
@@ -83,6 +83,6 @@ proc put_pair {pair west y sram_width pin_channel} {
   put_macro [lindex $pair 1] [expr {$west + $sram_width + $pin_channel}] $y R0
 }
 
-put_pair $reliability [expr {200.0 - $pin_channel / 2 - $sram_width}] $sram_y $sram_width $pin_channel
-put_pair [lrange $codeword 0 1] 292.0 $sram_y $sram_width $pin_channel
-put_pair [lrange $codeword 2 3] [expr {390.0 - 2 * $sram_width - $pin_channel}] $sram_y $sram_width $pin_channel
+put_pair $reliability [expr {234.0 - $pin_channel / 2 - $sram_width}] $sram_y $sram_width $pin_channel
+put_pair [lrange $codeword 0 1] 341.0 $sram_y $sram_width $pin_channel
+put_pair [lrange $codeword 2 3] [expr {456.0 - 2 * $sram_width - $pin_channel}] $sram_y $sram_width $pin_channel

@@ -35,11 +35,11 @@ proc place_syndrome_slices {pattern west east bottom top} {
 }
 
 # accumulators and the finished copy, which share a slice
-place_syndrome_slices {^u_front.u_syndrome.syndrome_q\\?\[(\d+)\\?\]} 4.0 90.0 $band_bottom $band_top
-place_syndrome_slices {^u_front.u_syndrome.cw_syn\\?\[(\d+)\\?\]} 4.0 90.0 $band_bottom $band_top
+place_syndrome_slices {^u_front.u_syndrome.syndrome_q\\?\[(\d+)\\?\]} 4.0 105.0 $band_bottom $band_top
+place_syndrome_slices {^u_front.u_syndrome.cw_syn\\?\[(\d+)\\?\]} 4.0 105.0 $band_bottom $band_top
 
 # walk
-place_syndrome_slices {^u_front.u_walk.disp_syn\\?\[(\d+)\\?\]} 224.0 290.0 $band_bottom $band_top
+place_syndrome_slices {^u_front.u_walk.disp_syn\\?\[(\d+)\\?\]} 262.0 339.0 $band_bottom $band_top
 
 close $::slice_sites
 utl::info FLW 906 "slices: syndrome and walk registers placed"

@@ -297,8 +297,8 @@ if {$level eq "fec_top"} {
   check [expr {$band >= $sram_height + 2 * [setting MACRO_ROWS_HALO_Y]}] center_band \
     [format "%.2f um between the tile rows, SRAM %.2f um plus two halos" $band $sram_height]
 
-  # SRAMs by zone: the reliability pair centred near x = 200 um (within 10 um), the
-  # codeword buffer from 290 to 390 um, all within the band.
+  # SRAMs by zone: the reliability pair centred near x = 234 um (within 10 um), the
+  # codeword buffer from 340 to 457 um, all within the band.
   set band_low [expr {[$core yMin] + [[[lindex $tiles 0] getMaster] getHeight]}]
   set band_high [expr {[$core yMax] - [[[lindex $tiles 0] getMaster] getHeight]}]
   set misplaced {}
@@ -314,12 +314,12 @@ if {$level eq "fec_top"} {
     if {[string match *rel_store* [$sram getName]]} {
       set reliability_west [expr {min($reliability_west, $west)}]
       set reliability_east [expr {max($reliability_east, $east)}]
-    } elseif {$west < 290 || $east > 390} {
+    } elseif {$west < 340 || $east > 457} {
       lappend misplaced "[$sram getName]:[format %.1f-%.1f $west $east]"
     }
   }
   set reliability_centre [expr {($reliability_west + $reliability_east) / 2}]
-  if {abs($reliability_centre - 200) > 10} {
+  if {abs($reliability_centre - 234) > 10} {
     lappend misplaced [format "reliability pair centred at %.1f" $reliability_centre]
   }
   check [expr {[llength $misplaced] == 0}] sram_zones \
@@ -458,6 +458,45 @@ if {$level eq "fec_top"} {
 } else {
   report PASS orientation "no macro inside the tile"
 }
+
+# supplies and macro legality
+# Every supply pin of every instance must sit on a supply net, and every macro must lie
+# inside the core on the manufacturing grid, overlapping no other macro.
+set open_supplies {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type in {POWER GROUND}} {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || $net eq "" || [$net getSigType] ne $type} {
+        lappend open_supplies "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+}
+check [expr {[llength $open_supplies] == 0}] supplies "[llength $open_supplies] supply pins off their nets [lrange $open_supplies 0 3]"
+
+set illegal {}
+set grid [[[ord::get_db] getTech] getManufacturingGrid]
+set macros [concat $srams $tiles]
+foreach macro $macros {
+  set box [$macro getBBox]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    lappend illegal "[$macro getName]:outside the core"
+  }
+  if {[$box xMin] % $grid || [$box yMin] % $grid} {
+    lappend illegal "[$macro getName]:off the manufacturing grid"
+  }
+  if {[$macro getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    lappend illegal "[$macro getName]:[$macro getPlacementStatus]"
+  }
+  foreach other $macros {
+    if {$other ne $macro && [[$other getBBox] xMin] < [$box xMax] && [[$other getBBox] xMax] > [$box xMin] && [[$other getBBox] yMin] < [$box yMax] && [[$other getBBox] yMax] > [$box yMin]} {
+      lappend illegal "[$macro getName]:overlaps [$other getName]"
+    }
+  }
+}
+check [expr {[llength $illegal] == 0}] macro_legality "[llength $macros] macros, [llength $illegal] illegal [lrange $illegal 0 3]"
 
 # routing layers
 set top_layer [expr {$level eq "fec_top" ? 7 : 5}]
