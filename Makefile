@@ -36,10 +36,10 @@ include signoff/scripts/checks.mk
 
 # the tile through global placement, its scan chains stitched, and the top's synthesis
 ci-flow:
-	$(MAKE) NUM_CORES=$(NUM_CORES) tile-synth tile-floorplan
-	$(MAKE) -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+	$(MAKE) -j1 NUM_CORES=$(NUM_CORES) tile-synth tile-floorplan
+	$(MAKE) -j1 -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
 	  DESIGN_CONFIG=flow/fec_tile/config.mk WORK_HOME=build/fec_tile $(TILE_RESULTS)/3_3_place_gp.odb
-	$(MAKE) NUM_CORES=$(NUM_CORES) TILE_VIEW_SOURCE=3_3_place_gp top-synth
+	$(MAKE) -j1 NUM_CORES=$(NUM_CORES) TILE_VIEW_SOURCE=3_3_place_gp top-synth
 
 early-tile:
 	$(SIGNOFF) run signoff/fec_tile.toml --early $(TILE_RESULTS)/3_3_place_gp.odb -j $(SIGNOFF_JOBS) --out build/signoff/fec_tile.early

@@ -116,6 +116,12 @@ if {$mode eq "flow"} {
   # output, where the crossing bound would outrank the multicycle. That gate's
   # enable is static in both sign-off modes.
   set_false_path -setup -from [get_ports scan_en] -to [get_ports {scan_out[16]}]
+
+  # The core-period crossing bound would also hold scan_en and test_mode to 889 ps
+  # at every ring_clk register, counted from the core tree's mean arrival. They are
+  # static in both sign-off modes, so one ring period, well inside a shift cycle,
+  # bounds them there instead.
+  set_max_delay 4000 -ignore_clock_latency -from [get_ports {scan_en test_mode}] -to [get_clocks ring_clk]
 }
 
 # asynchronous resets

@@ -15,7 +15,7 @@ ORFS_TOP = $(ORFS) DESIGN_CONFIG=flow/fec_top/config.mk WORK_HOME=build/fec_top
 # routed, so TILE_VIEW_SOURCE moves to 4_cts and then 6_final as the tile advances.
 TILE_VIEW_SOURCE ?= 3_place
 
-.PHONY: tile-synth tile-views tile-floorplan tile-place tile-cts top-synth top-floorplan top-place top-cts synth floorplan place
+.PHONY: tile-synth tile-views tile-floorplan tile-place tile-cts tile-route tile-finish tile-clock-report top-synth top-floorplan top-place top-cts synth floorplan place
 
 tile-synth:
 	$(ORFS_TILE) synth
@@ -28,6 +28,21 @@ tile-place:
 
 tile-cts:
 	$(ORFS_TILE) cts
+
+tile-route:
+	$(ORFS_TILE) route
+
+tile-finish:
+	$(ORFS_TILE) finish
+
+# Insertion delay and skew by clock branch, one corner a session, from the stage named
+TILE_CLOCK_SOURCE ?= 4_cts
+
+tile-clock-report:
+	for corner in slow fast; do \
+	  $(ORFS_TILE) run RUN_SCRIPT=flow/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_$(TILE_CLOCK_SOURCE)_$$corner \
+	    CORNERS=$$corner CLOCK_SOURCE=$(TILE_CLOCK_SOURCE) | sed -n '/^clock_report/,$$p' || exit 1; \
+	done
 
 tile-views:
 	for corner in slow fast typ; do \
@@ -46,6 +61,22 @@ top-place:
 
 top-cts:
 	$(ORFS_TOP) cts
+
+.PHONY: top-route top-finish top-clock-report
+
+top-route:
+	$(ORFS_TOP) route
+
+top-finish:
+	$(ORFS_TOP) finish
+
+# insertion delay and skew of the top's tree, one corner a session
+TOP_CLOCK_SOURCE ?= 4_cts
+top-clock-report:
+	for corner in slow fast; do \
+	  $(ORFS_TOP) run RUN_SCRIPT=flow/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_$(TOP_CLOCK_SOURCE)_$$corner \
+	    CORNERS=$$corner CLOCK_SOURCE=$(TOP_CLOCK_SOURCE) || exit 1; \
+	done
 
 synth: tile-synth top-synth
 floorplan: tile-floorplan top-floorplan

@@ -3,9 +3,13 @@
 include = "signoff/fec_top.limits.toml"
 design = "designs/fec_top.json"
 
+# The layout stage to judge; an earlier database serves the logic checks while working.
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/fec_top/results/asap7/fec_top/base/1_2_yosys.v"
-odb = "build/fec_top/results/asap7/fec_top/base/6_final.odb"
+odb = "build/fec_top/results/asap7/fec_top/base/$stage.odb"
 gds = "build/fec_top/results/asap7/fec_top/base/6_final.gds"
 
 [[mode]]
@@ -62,19 +66,13 @@ from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "outside pins, each synchronized by two stages in its own domain and then used as a synchronous reset"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "in shift the reset synchronizers are scan flops whose SI comes from their own chain, so the raw resets reach no other register"
-
 # handshakes between the ring registers and the core copies
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_csr/cfg_req*", "u_csr/cfg_ack*", "u_csr/snap_req*", "u_csr/snap_ack*", "u_core_reset_sync/sync_stage2*", "u_ring_reset_sync/sync_stage2*"]
+from = ["u_csr/cfg_req*", "u_csr/cfg_ack*", "u_csr/snap_req*", "u_csr/snap_ack*", "u_core_reset_sync.q", "u_ring_reset_sync.q"]
 reason = "request and acknowledge toggles, and each domain's synchronized reset level as seen by the other domain"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_csr/cfg_hold*", "u_csr/holding*"]
-reason = "configuration and counter snapshots are held while their toggle crosses, and loaded on the synchronized toggle"
+from = ["u_csr/cfg_hold*", "u_csr/holding*", "u_csr.snap_clear_hold"]
+reason = "configuration, counter snapshots and the snapshot's clear flag are held while their toggle crosses, and loaded on the synchronized toggle"

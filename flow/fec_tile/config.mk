@@ -29,7 +29,11 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES)
-export HOLD_SLACK_MARGIN = 15
+# A scan hop (clock to QN straight into SI) has about 16 ps of hold slack at FF with a
+# balanced tree, so a 15 ps margin buffered nearly every hop. Sign-off already counts
+# the 8 ps uncertainty and the 5% derate, and 10 ps covers extraction and the 4 to
+# 6 ps that flat timing loses against the block.
+export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 
 # floorplan
@@ -51,6 +55,11 @@ export POST_GLOBAL_PLACE_TCL = flow/scripts/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = flow/scripts/place_repair.tcl
 
 # clock tree
+# The builder puts the 13 clock gates on a tree of their own and balances the free
+# registers against it only coarsely, so the levels are balanced across the gates.
+# CTS_ARGS replaces the stock flags, which are repeated here.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels
+export PRE_CTS_TCL = flow/scripts/fec_tile_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/scripts/cts_repair.tcl
 

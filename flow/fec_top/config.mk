@@ -63,7 +63,13 @@ export POST_DETAIL_PLACE_TCL = flow/scripts/place_repair.tcl
 
 # clock tree
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = flow/scripts/cts_repair.tcl
+export PRE_CTS_TCL = flow/scripts/fec_top_cts_pre.tcl
+export POST_CTS_TCL = flow/scripts/fec_top_cts.tcl
+
+# routing and finish
+# The tile's routed layout goes into the top's GDS. The SRAMs have none.
+export ADDITIONAL_GDS = $(TILE_VIEWS)/6_final.gds
+export PRE_FINAL_REPORT_TCL = flow/scripts/fec_top_final.tcl
 
 # reports
 export SKIP_REPORT_METRICS = 1
