@@ -230,3 +230,7 @@ if {[llength $ring_flops]} {
   stitch_chain $core_chains $elements
   utl::info FLW 903 "scan chain $core_chains: [llength $ring_flops] ring_clk flops"
 }
+
+# Timing-driven global placement adds buffers with no supply connections, and this
+# database is the one that CI checks, so connect them here.
+global_connect
