@@ -151,8 +151,9 @@ length of the Chien search, ceil(544/P) cycles, where P is ``CHIEN_PAR``.
    * - E+109+C
      - ``out_start``: first beat of the corrected burst, followed by 54 more.
 
-At the chosen P the first output beat therefore leaves at a fixed latency after E, which the bench
-measures and holds. The retry request leaves at E+4, within the five edges that the requirements allow.
+At P = 10 the first output beat therefore leaves at E+164, which the bench measures and holds
+(``FIGURE output_latency_cycles``). The retry request leaves at E+4, within the five edges that the
+requirements allow.
 
 State that outlives its stage is held as follows, with lifetimes from E.
 
@@ -176,7 +177,7 @@ State that outlives its stage is held as follows, with lifetimes from E.
      - E+74+C
      - the next codeword's stream end
    * - Tile result bank
-     - E+72
+     - E+75
      - end of readout, at most E+101+C
    * - Corrector's shadow set
      - E+101+C
