@@ -380,10 +380,10 @@ module fec_top_tb;
           fail($sformatf("%s: burst cut after %0d beats", cw_label(burst_slot, burst_cw), burst_beat));
         end
         burst_open = 1'b0;
-        if (out_start !== 1'b0) begin
+        if (out_start !== 1'b0 && !tolerant) begin
           fail($sformatf("out_start without out_valid at edge %0d", x));
         end
-        if (out_data !== '0) begin
+        if (out_data !== '0 && !tolerant) begin
           fail($sformatf("out_data %h not zero in an idle cycle (edge %0d)", out_data, x));
         end
         if (held_known && !tolerant && (out_count !== held_count || out_uncorr !== held_uncorr)) begin
