@@ -124,8 +124,18 @@ module fec_cw_buffer
 
   // Reads alternate banks within a codeword and bursts of codewords separated by an abandoned one are
   // at least one cycle apart, so the skid always drains in the cycle after it fills.
+  // The checks start after the first reset, since the state before it is arbitrary. checks_on feeds
+  // nothing else, so synthesis drops it with the assertions.
+  logic checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_on) begin
       skid_wait: assert (!skid_valid || skid_written);
       skid_overflow: assert (!(in_accept && !in_written) || !skid_valid || skid_written);
       skid_order: assert (!(in_accept && skid_valid) || wr_bank != skid_bank);

@@ -200,8 +200,18 @@ module fec_rel_store
 
   // A write waits at most one cycle. Reads of one SRAM are never in adjacent cycles, so the skid always
   // drains in the cycle after it fills, and two writes to one SRAM are at least two beats apart.
-  skid_drains: assert property (@(posedge clk) !rst_n || !skid_valid || !(read_valid && read_ram == skid_ram));
-  skid_alone: assert property (@(posedge clk) !rst_n || !skid_valid || !(write_request && write_ram == skid_ram));
+  // The checks start after the first reset, since the state before it is arbitrary. checks_on feeds
+  // nothing else, so synthesis drops it with the assertions.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  skid_drains: assert property (@(posedge clk) !checks_on || !rst_n || !skid_valid || !(read_valid && read_ram == skid_ram));
+  skid_alone: assert property (@(posedge clk) !checks_on || !rst_n || !skid_valid || !(write_request && write_ram == skid_ram));
 
   // window
   logic [WORD_BITS-1:0]   even_word;
