@@ -3,9 +3,11 @@
 include = "signoff/fec_top.limits.toml"
 design = "designs/fec_top.json"
 
-# The layout stage to judge; an earlier database serves the logic checks while working.
+# The layout stage and the tile views to judge. An earlier database serves the logic
+# checks while working, and the tile views can be taken from a copy of a later tile.
 [vars]
 stage = "6_final"
+tile_views = "build/fec_tile/results/asap7/fec_tile/base"
 
 [files]
 synth = "build/fec_top/results/asap7/fec_top/base/1_2_yosys.v"
@@ -49,9 +51,9 @@ model = ["tb/models/fakeram_256x64.sv"]
 
 [[macro]]
 name = "fec_tile"
-lef = "build/fec_tile/results/asap7/fec_tile/base/fec_tile.lef"
+lef = "$tile_views/fec_tile.lef"
 gds = "build/fec_tile/results/asap7/fec_tile/base/6_final.gds"
-lib = { slow = "build/fec_tile/results/asap7/fec_tile/base/fec_tile_slow.lib", typical = "build/fec_tile/results/asap7/fec_tile/base/fec_tile_typ.lib", fast = "build/fec_tile/results/asap7/fec_tile/base/fec_tile_fast.lib" }
+lib = { slow = "$tile_views/fec_tile_slow.lib", typical = "$tile_views/fec_tile_typ.lib", fast = "$tile_views/fec_tile_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

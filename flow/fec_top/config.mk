@@ -67,6 +67,8 @@ export PRE_CTS_TCL = flow/scripts/fec_top_cts_pre.tcl
 export POST_CTS_TCL = flow/scripts/fec_top_cts.tcl
 
 # routing and finish
+export PRE_GLOBAL_ROUTE_TCL = flow/scripts/fec_top_grt.tcl
+
 # The tile's routed layout goes into the top's GDS. The SRAMs have none.
 export ADDITIONAL_GDS = $(TILE_VIEWS)/6_final.gds
 export PRE_FINAL_REPORT_TCL = flow/scripts/fec_top_final.tcl

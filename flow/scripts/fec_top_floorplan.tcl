@@ -15,16 +15,22 @@ set tile_height [expr {[[[ord::get_db] findMaster fec_tile] getHeight] / double(
 set band_bottom [expr {[$core yMin] / double($dbu) + $tile_height}]
 set band_top [expr {[$core yMax] / double($dbu) - $tile_height}]
 
-# West: the neighbouring port's bus over the full height on M6, then the DSP's
-# ingress within the band on M4 and M6. The bus goes first so that it keeps an even
-# spread, and ingress pins on M6 step to the next free track.
-place_edge_pins [ports_matching bus_in*] W 0.5 [expr {$die_height - 0.5}] M6
+# West: the neighbouring port's bus over the two tile rows on M6, then the DSP's
+# ingress within the band on M4 and M6. Bus pins within the band's height took the
+# M6 tracks over the SRAMs, the only east-west layer there, and global routing
+# overflowed in the SRAM columns. Bits 0 to 287 cross over the south row and 288 to
+# 575 over the north row.
+set bus_in [ports_matching bus_in*]
+place_edge_pins [lrange $bus_in 0 287] W 0.5 [expr {$band_bottom - 0.5}] M6
+place_edge_pins [lrange $bus_in 288 end] W [expr {$band_top + 0.5}] [expr {$die_height - 0.5}] M6
 place_edge_pins [concat [ports_matching in_valid] [ports_matching in_start] [ports_matching in_data*]] \
   W $band_bottom $band_top {M4 M6}
 
-# East: the bus leaves over the full height, corrected data and the retry request
-# within the band.
-place_edge_pins [ports_matching bus_out*] E 0.5 [expr {$die_height - 0.5}] M6
+# East: the bus leaves at the heights at which it came in, corrected data and the
+# retry request within the band.
+set bus_out [ports_matching bus_out*]
+place_edge_pins [lrange $bus_out 0 287] E 0.5 [expr {$band_bottom - 0.5}] M6
+place_edge_pins [lrange $bus_out 288 end] E [expr {$band_top + 0.5}] [expr {$die_height - 0.5}] M6
 place_edge_pins [concat [ports_matching out_valid] [ports_matching out_start] [ports_matching out_data*] \
   [ports_matching out_count*] [ports_matching out_uncorr] [ports_matching retry_req]] \
   E $band_bottom $band_top {M4 M6}
