@@ -51,6 +51,11 @@ set outside [at_mean_arrival clk]
 # and port buffer, 130 ps when placed, and 30 ps for its port registers' skew), and
 # the rest is the outside's.
 set edge_budget 702
+
+# Every such input leaves a flop at the top, whose clock to output is about 25 ps at
+# FF with the derate, so the tile counts 20 ps of the outside path toward hold.
+set edge_hold 20
+
 set scan_budget 300
 if {$mode eq "shift"} {
   set edge_budget 4000
@@ -59,21 +64,21 @@ if {$mode eq "shift"} {
 
 # dispatch and key-equation start
 set_input_delay {*}$outside -max $edge_budget [get_ports {disp_load disp_syn[*] disp_zero disp_mask[*] kes_start}]
-set_input_delay {*}$outside -min 0 [get_ports {disp_load disp_syn[*] disp_zero disp_mask[*] kes_start}]
+set_input_delay {*}$outside -min $edge_hold [get_ports {disp_load disp_syn[*] disp_zero disp_mask[*] kes_start}]
 
 # reliability stream
 set_input_delay {*}$outside -max $edge_budget [get_ports {rel_valid rel_first rel_data[*] rel_tag[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {rel_valid rel_first rel_data[*] rel_tag[*]}]
+set_input_delay {*}$outside -min $edge_hold [get_ports {rel_valid rel_first rel_data[*] rel_tag[*]}]
 
 # result and coefficient readout
 set_input_delay {*}$outside -max $edge_budget [get_ports {coef_sel[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {coef_sel[*]}]
+set_input_delay {*}$outside -min $edge_hold [get_ports {coef_sel[*]}]
 set_output_delay {*}$outside -max $edge_budget [get_ports {res_valid res_ok res_weight[*] res_count[*] coef_data[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {res_valid res_ok res_weight[*] res_count[*] coef_data[*]}]
 
 # synchronous reset from the top
 set_input_delay {*}$outside -max $edge_budget [get_ports rst_n]
-set_input_delay {*}$outside -min 0 [get_ports rst_n]
+set_input_delay {*}$outside -min $edge_hold [get_ports rst_n]
 
 # scan
 set_input_delay {*}$outside -max $scan_budget [get_ports {scan_en test_mode scan_in[*]}]

@@ -21,11 +21,12 @@ sdc = ["constraints/fec_tile.sdc"]
 # wire. Of the 862 ps left after setup uncertainty, the tile keeps 160 ps on its side
 # of a port: port buffer, local wire and setup, or clock to output and port buffer,
 # which took 130 ps with the 5% derate once placed, and 30 ps for the skew of its
-# port registers. The outside gets 702 ps for its own flop and the wire.
+# port registers. The outside gets 702 ps for its own flop and the wire. Its flop's
+# clock to output (about 25 ps at FF) gives every input at least 20 ps for hold.
 [[timing.port]]
 name = ["disp_*", "kes_*", "rel_*", "coef_sel*", "rst_n"]
 modes = ["func"]
-input_ns = [0.0, 0.702]
+input_ns = [0.020, 0.702]
 
 [[timing.port]]
 name = ["res_*", "coef_data*"]
@@ -43,6 +44,14 @@ input_ns = [0.0, 0.300]
 name = ["scan_out*"]
 modes = ["func"]
 output_ns = [0.0, 0.300]
+
+# In scan shift the data inputs still reach their port flops' D pins, and they come
+# from flops at the top as in function mode
+[[timing.port]]
+name = ["disp_*", "kes_*", "rel_*", "coef_sel*", "rst_n"]
+modes = ["shift"]
+input_ns = [0.020, 4.0]
+output_ns = [0.0, 4.0]
 
 # Every port in scan shift, as at the top
 [[timing.port]]

@@ -55,13 +55,16 @@ export POST_GLOBAL_PLACE_TCL = flow/scripts/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = flow/scripts/place_repair.tcl
 
 # clock tree
-# The builder puts the 13 clock gates on a tree of their own and balances the free
-# registers against it only coarsely, so the levels are balanced across the gates.
+# The builder puts the 13 clock gates on a tree of their own and delays the free
+# registers to match. Levels are balanced across the gates, which made no difference
+# on this placement, and the POST_CTS hook trims the gate tree.
 # CTS_ARGS replaces the stock flags, which are repeated here.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels
 export PRE_CTS_TCL = flow/scripts/fec_tile_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = flow/scripts/cts_repair.tcl
+export POST_CTS_TCL = flow/scripts/fec_tile_cts_post.tcl
 
 # reports
 export SKIP_REPORT_METRICS = 1
+export PRE_FINAL_REPORT_TCL = flow/scripts/fec_tile_final_hold.tcl
+export POST_FINAL_REPORT_TCL = flow/scripts/fec_tile_final.tcl

@@ -12,8 +12,14 @@ if {$::env(VIEW_SOURCE) ne "3_place"} {
   set ::clock_tree_built 1
 }
 read_sdc $::env(FEC_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+# A routed stage has its extracted parasitics beside it, and earlier ones are estimated.
+set spef $::env(RESULTS_DIR)/$::env(VIEW_SOURCE).spef
+if {[file exists $spef]} {
+  read_spef $spef
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+}
 
 # write_timing_model includes the source latency in the model
 set_clock_latency -source 0 [all_clocks]

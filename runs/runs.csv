@@ -1,0 +1,16 @@
+run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,util_pct,cells,commit,note
+05_tile_clock_tree,2026-12-25,fec_tile,4_cts,11.3,0,10.0,,,4918,54.8,34771,f97ff8c,placed at 52.0% with +8.7 ps (ideal clocks); gate tree trimmed; skew 32 ps SS and 30 ps FF; 1617 hold buffers; placement parasitics
+04_top_place_free_bus,2026-12-25,fec_top,3_place,-207.7,-12596,,0.18,,9424,30.2,63090,f97ff8c,594 x 189.54 die; bus stage left to the placer drifted to x = 444 um; ideal clocks; placement parasitics
+04_top_resized_placement,2026-12-25,fec_top,3_place,0.7,0,,0.099,,9366,30.0,62941,f97ff8c,bus stage placed by script at mid-width; SLVT 25.3%; floorplan check passed; ideal clocks; placement parasitics
+06_top_clock_tree,2026-12-25,fec_top,4_cts,0.0,0,10.0,,,10159,,70362,f97ff8c,tile views from the tile's 4_cts; SRAM clocks on the register tree; 47 delay buffers; 6445 hold buffers; SLVT 22.9%; placement parasitics
+02_first_placement,2026-12-24,fec_tile,3_place,24.8,0,,,,4676,70.1,33840,ce7fd75,118.8 x 58.32 outline; utilization miss; ideal clocks; placement parasitics
+02_first_placement,2026-12-24,fec_top,3_place,1.2,0,,0.19,,9302,43.1,62371,ce7fd75,508 x 171 die; bus paths tightest; ideal clocks; placement parasitics
+07_top_grt_reserve25,2026-12-25,fec_top,5_1_grt,,,,10117,,,,,f97ff8c,stopped after 7 extra iterations; overflowed gcells after 5 iterations; horizontal over the SRAM columns
+07_top_grt_reserve10,2026-12-25,fec_top,5_1_grt,,,,7823,,,,,f97ff8c,M6 and M7 reserve 10%; overflowed gcells after 10 iterations (7180 after 5); stopped; bus pins moved over the tile rows next
+07_top_bus_over_tiles_place,2026-12-25,fec_top,3_place,0.0,0,,0.0997,,9335,29.9,62576,f97ff8c,bus pins over the tile rows; floorplan check passed; SLVT 25.5%; ideal clocks; placement parasitics
+07_top_bus_over_tiles_cts,2026-12-25,fec_top,4_cts,0.1,0,10.0,,,9980,,68130,f97ff8c,routed tile views; 36 delay buffers; 4643 hold buffers; SLVT 23.6%; placement parasitics
+07_top_bus_over_tiles_grt,2026-12-25,fec_top,5_1_grt,,,,7869,,,,,f97ff8c,overflowed gcells after 10 extra iterations (5493 after 5; probe without tree 4891 after 5); reliability SRAM column; stopped
+08_tile_routed_first,2026-12-25,fec_tile,6_final,0.7,0,-3.3,0,0,4934,55.0,34990,f97ff8c,first route; hold TNS -15.9 ps on 12 endpoints; scan_out unbuffered; sign-off FAIL
+08_tile_routed,2026-12-25,fec_tile,6_final,0.4,0,0.3,0,0,4934,55.0,34992,f97ff8c,scan_out buffers and RVT swaps on 8 hold paths; skew 36 ps at SS and FF; extracted parasitics for each corner
+09_top_tree_one_corner,2026-12-25,fec_top,4_cts,-37.2,-1648,-75.1,,,9980,,68130,f97ff8c,same database as 07_top_bus_over_tiles_cts timed one corner a session: SS setup -37.2 (bus_in) hold -15.3; FF setup +66.7 hold -75.1 (u_delta scan inputs); placement parasitics
+07_top_taller_die_probe,2026-12-25,fec_top,5_1_grt,0.2,0,,0,,9437,,63358,f97ff8c,probe in a scratch folder: die 594 x 204.66 placed (overflow 0.0992) then global routed without tree; 245 overflowed gcells after 5 iterations and none after 10; SLVT 25.1%
