@@ -330,7 +330,8 @@ wire. Of the 862 ps left after the setup uncertainty, the tile keeps 160 ps on i
 port's wire to the edge flop and its setup, or clock to output and the wire to the pin, with the 5%
 derate), and the tile's constraints give the outside 702 ps for the top's flop and the wire across the
 band. The placed tile used 130 ps of its share, and the other 30 ps covers the skew between the tile's
-and the top's clock trees at the port registers. The scan ports of both levels are static in function
+and the top's clock trees at the port registers. For hold, each tile input counts 20 ps of the top's
+flop (its fastest clock-to-output and wire) as the outside's minimum, in both modes. The scan ports of both levels are static in function
 mode and get 0.3 ns each way there, and 1.5 ns for the ring-domain chain, because ``scan_en`` reaches
 ``scan_out`` through the gate that holds it low.
 
@@ -346,9 +347,15 @@ The tile outline is sized for its routed area at 58% utilization. The first synt
 cells for a tile (33,840 cells with scan-ready flops, P = 10), 35% more than the plan's 3,450 um2, and
 the first placement in the planned 118.8 x 58.3 um outline sat at 70 to 76%. The kit's growth of 8 to
 24% from the scan netlist to routing, at a placed area of about 4,700 um2, asks for about 9,000 um2 of
-core, so the tile is 140.4 x 66.96 um (core 139.3 x 64.8 um, 240 rows). The die follows: four tiles and
-three channels take 585.9 um of width, and two tile rows and a band of 54.4 um take 188.5 um of height,
-so the die is 594 x 189.54 um (3.13:1).
+core, so the tile is 140.4 x 66.96 um (core 139.3 x 64.8 um, 240 rows). Four tiles and three channels
+take 585.9 um of width, so the die is 594 um wide.
+
+The band's height is set by its east-west wiring, not by its cells. The SRAMs block M1 to M4 over 42 um
+of the band, so M6 is the only east-west layer over an SRAM column, and 1,311 nets with every pin in the
+band cross the reliability SRAM column, among them the dispatch bus to the four west tiles. A band of
+54.4 um has about 1,200 tracks there, and global routing of the 594 x 189.54 um die overflowed in three
+attempts. A band of 69.66 um routed globally with no overflow, so the die is 594 x 204.66 um (2.90:1),
+with 754 rows in the core.
 
 The center band holds the top's logic and SRAMs, from west to east as below. The zones are the plan's,
 scaled by 594/508 to the wider die.
@@ -365,16 +372,19 @@ scaled by 594/508 to the wider die.
      - Term generator, the two reliability SRAMs centered on x = 234 um, stream gearbox
    * - 262 to 339 um
      - Walk and dispatch registers in bit slices, selection, readout, ring node and registers on the
-       north side, the two halves of the 576-bit bus stage at the north and south edges of the band
+       north side
    * - 341 to 456 um
      - Codeword buffer, two facing pairs of SRAMs with shared pin channels of 10 um
    * - 456 to 594 um
      - Corrector, output and retry flops at the east edge
 
 The SRAMs stand in N or FN orientation, because their pins are on one vertical edge in M4, and each pair
-faces across a pin channel with room for about five hold buffers per input. The bus pins are spread over
-the full height of the west and east edges on M6, and the ingress and egress pins sit within the band's
-height on M4 and M6. The north pins (clocks, resets, ring and test) sit in the middle channel between
+faces across a pin channel with room for about five hold buffers per input. The pass-through bus
+runs over the tile rows on M6, as the plan intends: bits 0 to 287 enter and leave over the south row and
+bits 288 to 575 over the north row, and the stage registers stand in the channel between the two middle
+tiles of each row, placed there by script, since the placer let them drift 150 um east and miss timing
+by 208 ps. This keeps the M6 tracks over the SRAMs for the band's own nets. The ingress and egress pins
+sit within the band's height on M4 and M6. The north pins (clocks, resets, ring and test) sit in the middle channel between
 tiles 1 and 2, because repair buffers on pins over a tile could not be legalized.
 
 The tiles route on M1 to M5 and the top on M1 to M7, with M8 and M9 carrying only power. The key-equation

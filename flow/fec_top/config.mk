@@ -40,8 +40,8 @@ export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 
 # floorplan
-export DIE_AREA = 0 0 594 189.54
-export CORE_AREA = 1.08 0.54 592.92 189.0
+export DIE_AREA = 0 0 594 204.66
+export CORE_AREA = 1.08 0.54 592.92 204.12
 export FOOTPRINT_TCL = flow/scripts/fec_top_floorplan.tcl
 export MACRO_PLACEMENT_TCL = flow/scripts/fec_top_macros.tcl
 export POST_FLOORPLAN_TCL = flow/scripts/scan_swap.tcl
