@@ -9,8 +9,8 @@ levels: `fec_tile`, hardened once and placed eight times, and `fec_top`.
 
 ![fec_top placed](runs/fec_top_placed.png)
 
-The top after placement on the 594 x 189.54 um die (run 07); `runs/fec_tile_routed.png` shows the
-routed tile.
+The top after placement on its 594 x 204.66 um die (run 10): tiles in two rows, SRAMs and the top's
+logic in the band; `runs/fec_tile_routed.png` shows the routed tile.
 
 **Status: not signed off.** Both levels are placed at full size, the tile is routed to GDS and passes 25 of
 its 27 sign-off checks, and the top is placed with its clock tree built but not yet routed. The open
@@ -27,7 +27,7 @@ and the bench figures on 314763b.
 | Results bit-exact against the model | all runs | 11 of 11 runs pass; gate-level from 3 random starts and all ones | signoff bench, gatesim (tile), 314763b |
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 (top); 27 of 30, 17 of 20 (tile) | 03, 08 |
 | Coverage | 90% lines and branches | 100% lines and branches (tile run) | 08 |
-| Core clock, setup at SS | 889 ps, slack >= 0 | tile +3.0 ps; top +0.0 ps placed, -37.2 ps after its tree (one corner) | 08, 09 |
+| Core clock, setup at SS | 889 ps, slack >= 0 | tile +3.0 ps; top +0.3 ps placed (ideal clocks), -37.2 ps after its tree on the earlier die (one corner) | 08, 10, 09 |
 | Hold at FF | slack >= 0 | tile +2.5 ps; top -75.1 ps after its tree | 08, 09 |
 | Tile utilization | 58% | 55.0% routed | 08 |
 | Channels between tiles | at most 12 um | 8.1 um | 04 |
@@ -56,8 +56,8 @@ Closed:
 
 Open (each with its figure in `signoff/pending`):
 - Tile `rtl` (register names of an unpacked array after synthesis) and `record`.
-- Top: routing (the 594 x 189.54 um die overflowed in global routing; the taller die is placed but not
-  yet routed), one-corner timing after the tree (setup -37.2 ps at SS, hold -75.1 ps at FF), size
+- Top: routing (the 594 x 189.54 um die overflowed in global routing; the taller die is placed, run 10,
+  but has no tree or routing yet), one-corner timing after the tree (setup -37.2 ps at SS, hold -75.1 ps at FF), size
   (55,997 logic cells against 54,000), and the whole sign-off run, so no level is signed off.
 - Tile utilization 55.0% against 58%.
 - Cell counts over the requirements' estimates (about 348,000 against 226,000), and the locked planned
