@@ -15,3 +15,4 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,util_pct,cells,
 09_top_tree_one_corner,2026-12-25,fec_top,4_cts,-37.2,-1648,-75.1,,,9980,,68130,f97ff8c,same database as 07_top_bus_over_tiles_cts timed one corner a session: SS setup -37.2 (bus_in) hold -15.3; FF setup +66.7 hold -75.1 (u_delta scan inputs); placement parasitics
 07_top_taller_die_probe,2026-12-25,fec_top,5_1_grt,0.2,0,,0,,9437,,63358,f97ff8c,probe in a scratch folder: die 594 x 204.66 placed (overflow 0.0992) then global routed without tree; 245 overflowed gcells after 5 iterations and none after 10; SLVT 25.1%
 10_top_taller_die_place,2026-12-25,fec_top,3_place,0.3,0,,0.194,,,,,f62a515,594 x 204.66 die; floorplan check passed; ideal clocks; placement parasitics; not yet through the tree or routing
+11_top_taller_die_cts,2026-12-25,fec_top,4_cts,-14.9,-15.5,10.0,,,,,,3df4320,two-corner repair in the flow; worst bus_out[556]; 5542 hold buffers; placement parasitics; not timed one corner a session
