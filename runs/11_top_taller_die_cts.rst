@@ -31,6 +31,6 @@ needed 5,542 buffers, more than the 4,643 of run 07 on the shorter die::
 
 These are the flow's figures with both corners loaded and placement parasitics. Run 09 showed that
 the same repair hides misses that appear when each corner is timed alone, so this database was not
-judged one corner at a time, and the next run should repair once per corner before routing. The bus
-output paths now start at the stage registers in the middle channel and end at pins over the tile
-rows, so their wire is longer than on the shorter die.
+judged one corner at a time, and the next run should repair once per corner before routing. A likely
+cause of the two misses, not checked on the paths, is the longer wire from the stage registers in the
+middle channel to the bus pins over the taller tile rows.
