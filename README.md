@@ -64,7 +64,8 @@ Open (each with its figure in `signoff/pending`):
   sizes, which are twice the requirements' estimates.
 - Not built yet: the scan shift simulation, flat timing across the hierarchy, the check that bit-sliced
   registers stay within 1.5 um of their sites, the block's hand-off views and `make signoff`.
-- CI takes about 33 minutes (measured with 3 threads beside two flow runs), over the 20 minutes aimed at.
+- CI takes about 26 minutes (a fresh clone of 3df4320, 4 sign-off jobs and 3 flow threads beside a flow
+  run), over the 20 minutes aimed at; the mutant check is most of it.
 
 ## Tools
 
