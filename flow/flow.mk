@@ -72,7 +72,7 @@ top-finish:
 	$(ORFS_TOP) finish
 
 TOP_VIEW_SOURCE ?= 6_final
-TOP_VIEW_VARIANT ?= eco
+TOP_VIEW_VARIANT ?= eco2
 top-views:
 	for corner in slow fast typ; do \
 	  $(ORFS_TOP) FLOW_VARIANT=$(TOP_VIEW_VARIANT) run RUN_SCRIPT=flow/scripts/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
@@ -107,14 +107,29 @@ top-corner-repair:
 	done; \
 	cp $(TOP_RESULTS)/$$src.odb $(TOP_RESULTS)/4_cts.odb
 
-# Setup repair on the routed top with its extracted parasitics, routing only the
-# changed nets, then the final report and GDS of that layout as the variant "eco".
+# Slew and setup repair on the routed top with its extracted parasitics, routing only
+# the changed nets, in two rounds: "eco" from the flow's layout, then "eco2" from the
+# first round's layout and extraction, each with the final report; GDS of the second.
+# The stage is redone only when the content of its inputs changes (inputs.sha256).
 TOP_BASE = build/fec_top/results/asap7/fec_top/base
 TOP_ECO = build/fec_top/results/asap7/fec_top/eco
+TOP_ECO2 = build/fec_top/results/asap7/fec_top/eco2
+TOP_ECO_INPUTS = $(TOP_BASE)/6_final.odb $(TOP_BASE)/6_final.spef $(TOP_BASE)/6_final.sdc \
+  flow/scripts/fec_top_eco.tcl flow/scripts/final_swaps.tcl flow/scripts/fec_top_final.tcl \
+  flow/fec_top/config.mk flow/flow.mk constraints/fec_top.sdc
 
 .PHONY: top-eco
 top-eco:
+	sum=$$(cat $(TOP_ECO_INPUTS) | sha256sum | cut -d' ' -f1) || exit 1; \
+	if [ -s $(TOP_ECO2)/6_final.gds ] && [ "$$sum" = "$$(cat $(TOP_ECO2)/inputs.sha256 2>/dev/null)" ]; then \
+	  echo "top-eco: inputs unchanged since $(TOP_ECO2) was made"; exit 0; fi; \
+	rm -f $(TOP_ECO2)/inputs.sha256; \
 	$(ORFS_TOP) run RUN_SCRIPT=flow/scripts/fec_top_eco.tcl RUN_LOG_NAME_STEM=eco CORNERS=slow \
-	  ECO_SOURCE_DIR=$(TOP_BASE) ECO_TARGET_DIR=$(TOP_ECO)
-	cp $(TOP_BASE)/6_final.sdc $(TOP_ECO)/6_final.sdc
-	$(ORFS_TOP) FLOW_VARIANT=eco do-6_report do-gds
+	  ECO_NAME=eco ECO_SLEW_MARGIN=0 ECO_SOURCE_DIR=$(TOP_BASE) ECO_TARGET_DIR=$(TOP_ECO) || exit 1; \
+	cp $(TOP_BASE)/6_final.sdc $(TOP_ECO)/6_final.sdc && \
+	$(ORFS_TOP) FLOW_VARIANT=eco do-6_report || exit 1; \
+	$(ORFS_TOP) run RUN_SCRIPT=flow/scripts/fec_top_eco.tcl RUN_LOG_NAME_STEM=eco2 CORNERS=slow \
+	  ECO_NAME=eco2 ECO_SLEW_MARGIN=10 ECO_SOURCE_DIR=$(TOP_ECO) ECO_TARGET_DIR=$(TOP_ECO2) || exit 1; \
+	cp $(TOP_BASE)/6_final.sdc $(TOP_ECO2)/6_final.sdc && \
+	$(ORFS_TOP) FLOW_VARIANT=eco2 do-6_report do-gds || exit 1; \
+	echo "$$sum" > $(TOP_ECO2)/inputs.sha256

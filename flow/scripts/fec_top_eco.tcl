@@ -1,10 +1,17 @@
-# fec_top ECO on the routed layout: setup repair at SS, then routing of the changed nets
+# fec_top ECO round on a routed layout: slew and setup repair at SS, then routing of
+# the changed nets
 
 # A few pass-through bus paths missed setup and slew on the extracted layout, on
 # repeaters that placement sized for its estimates, and the scan ports had no port
 # buffer. The repair buffers and upsizes with the extracted parasitics, the other
 # cells stay where they are, and only the nets whose pins changed or moved are
 # routed again.
+#
+# The stage runs this script twice (flow/flow.mk, top-eco). A net that a round
+# creates has no parasitics in that round, so its slew is judged on a bare pin: the
+# first round's port buffers stood at the pins, far from their drivers, and six pins
+# came out over the slew limit after routing (runs/16). The second round starts from
+# the first round's layout and extraction, where those nets are seen whole.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_SOURCE_DIR)/6_final.odb
@@ -21,7 +28,7 @@ proc slack_line {} {
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
     [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 }
-utl::info FLW 940 "eco before: [slack_line]"
+utl::info FLW 940 "$::env(ECO_NAME) before: [slack_line]"
 
 # cells before the repair
 set block [ord::get_db_block]
@@ -55,7 +62,10 @@ foreach bterm [$block getBTerms] {
 }
 
 # Slew first, since the bus nets' long routes left D pins at up to 710 ps.
-repair_design -verbose
+report_check_types -max_slew -max_capacitance -violators
+# ECO_SLEW_MARGIN (percent) keeps the repaired nets under the limit after they are
+# routed again.
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal -skip_gate_cloning -verbose
 
 # Only new and resized cells move in legalization.
@@ -68,6 +78,8 @@ foreach inst [$block getInsts] {
     lappend held $inst
   }
 }
+report_check_types -max_slew -max_capacitance -violators
+utl::info FLW 943 "$::env(ECO_NAME) after repair: [slack_line]"
 detailed_placement -max_displacement $::env(FEC_MAX_DISPLACEMENT)
 foreach inst $held {
   $inst setPlacementStatus PLACED
@@ -98,7 +110,7 @@ dict for {name net} $touched {
 utl::info FLW 941 "eco: [dict size $touched] nets touched, $destroyed wires removed"
 
 global_route -end_incremental -resistance_aware
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/$::env(ECO_NAME)_route_drc.rpt -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
