@@ -100,6 +100,66 @@ foreach inst [$block getInsts] {
     }
   }
 }
+set changed_count [dict size $touched]
+
+# wires of the nets on cells beside a new, resized or moved cell
+# A new neighbour changes the access points of a cell's pins, and the router then
+# stopped on an untouched register's D pin (DRT-1231) in the second round. Nets on
+# cells within ECO_NEIGHBOUR_UM across and one row above or below are routed again
+# too; clock nets keep their wires.
+set reach [expr {round($::env(ECO_NEIGHBOUR_UM) * $dbu)}]
+set row_height [[lindex [$block getRows] 0] getSite]
+set row_height [$row_height getHeight]
+set bin [expr {5 * $dbu}]
+set bins {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  for {set bx [expr {[$box xMin] / $bin}]} {$bx <= [$box xMax] / $bin} {incr bx} {
+    for {set by [expr {[$box yMin] / $bin}]} {$by <= [$box yMax] / $bin} {incr by} {
+      dict lappend bins "$bx,$by" $inst
+    }
+  }
+}
+set neighbours {}
+if {$reach > 0} {
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]} {
+      lassign [dict get $before $name] master location
+      if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} continue
+    }
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $reach}]
+    set x1 [expr {[$box xMax] + $reach}]
+    set y0 [expr {[$box yMin] - $row_height}]
+    set y1 [expr {[$box yMax] + $row_height}]
+    for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+      for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
+        if {![dict exists $bins "$bx,$by"]} continue
+        foreach other [dict get $bins "$bx,$by"] {
+          if {[$other isBlock]} continue
+          set obox [$other getBBox]
+          if {[$obox xMax] < $x0 || [$obox xMin] > $x1 || [$obox yMax] < $y0 || [$obox yMin] > $y1} continue
+          dict set neighbours [$other getName] $other
+        }
+      }
+    }
+  }
+}
+set clock_kept 0
+dict for {name inst} $neighbours {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [dict exists $touched [$net getName]]} continue
+    if {[$net getSigType] eq "CLOCK"} {
+      incr clock_kept
+      continue
+    }
+    dict set touched [$net getName] $net
+  }
+}
+utl::info FLW 944 "$::env(ECO_NAME): [dict size $neighbours] cells beside the changed ones add [expr {[dict size $touched] - $changed_count}] nets ($clock_kept clock nets kept)"
+
 set destroyed 0
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
@@ -107,7 +167,7 @@ dict for {name net} $touched {
     incr destroyed
   }
 }
-utl::info FLW 941 "eco: [dict size $touched] nets touched, $destroyed wires removed"
+utl::info FLW 941 "$::env(ECO_NAME): [dict size $touched] nets touched, $destroyed wires removed"
 
 global_route -end_incremental -resistance_aware
 detailed_route -output_drc $::env(REPORTS_DIR)/$::env(ECO_NAME)_route_drc.rpt -verbose 1

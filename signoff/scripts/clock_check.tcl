@@ -163,6 +163,33 @@ if {$level eq "fec_top"} {
       set least_text "[get_full_name $launch] to [get_full_name $capture]"
     }
   }
+  # Each copy's worst pair into it and out of it, and the range of a delay on that
+  # copy's clock pin that would bring both within the allowance at this corner
+  # (empty where the lower end is above the upper).
+  set by_copy {}
+  foreach {launch capture} $pairs {
+    set skew [expr {[get_property $launch arrival_max_rise] - [get_property $capture arrival_max_rise]}]
+    foreach copy $copies {
+      if {[string first "$copy/" [get_full_name $capture]] == 0} {
+        set key [list $copy in]
+      } elseif {[string first "$copy/" [get_full_name $launch]] == 0} {
+        set key [list $copy out]
+      } else {
+        continue
+      }
+      if {![dict exists $by_copy $key] || $skew > [dict get $by_copy $key]} {
+        dict set by_copy $key $skew
+      }
+    }
+  }
+  foreach copy $copies {
+    if {[dict exists $by_copy [list $copy in]] && [dict exists $by_copy [list $copy out]]} {
+      set in [dict get $by_copy [list $copy in]]
+      set out [dict get $by_copy [list $copy out]]
+      puts [format "     %-12s %-18s into %6.1f ps, out of %6.1f ps, clock pin delay %6.1f to %6.1f ps" \
+        port_skew $copy $in $out [expr {$in - $port_budget}] [expr {$port_budget - $out}]]
+    }
+  }
   set count [expr {[llength $pairs] / 2}]
   if {!$count} {
     report FAIL port_skew "no register pair found through [llength $ports] tile ports"

@@ -28,7 +28,7 @@ sta_session = mkdir -p $(dir $(2)) && \
 # $(call session_summary,logs)
 session_summary = status=0; \
   for log in $(1); do \
-    echo "== $$log"; grep -E '^(PASS|FAIL) |^ +insertion |^runtime|^exit' $$log; \
+    echo "== $$log"; grep -E '^(PASS|FAIL) |^ +(insertion|port_skew) |^runtime|^exit' $$log; \
     tail -n 1 $$log | grep -qx 'exit 0' || status=1; \
   done; exit $$status
 
