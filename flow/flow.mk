@@ -129,7 +129,7 @@ top-eco:
 	cp $(TOP_BASE)/6_final.sdc $(TOP_ECO)/6_final.sdc && \
 	$(ORFS_TOP) FLOW_VARIANT=eco do-6_report || exit 1; \
 	$(ORFS_TOP) run RUN_SCRIPT=flow/scripts/fec_top_eco.tcl RUN_LOG_NAME_STEM=eco2 CORNERS=slow \
-	  ECO_NAME=eco2 ECO_SLEW_MARGIN=10 ECO_NEIGHBOUR_UM=1.5 ECO_SOURCE_DIR=$(TOP_ECO) ECO_TARGET_DIR=$(TOP_ECO2) || exit 1; \
+	  ECO_NAME=eco2 ECO_SLEW_MARGIN=5 ECO_NEIGHBOUR_UM=1.5 ECO_SOURCE_DIR=$(TOP_ECO) ECO_TARGET_DIR=$(TOP_ECO2) || exit 1; \
 	cp $(TOP_BASE)/6_final.sdc $(TOP_ECO2)/6_final.sdc && \
 	$(ORFS_TOP) FLOW_VARIANT=eco2 do-6_report do-gds || exit 1; \
 	echo "$$sum" > $(TOP_ECO2)/inputs.sha256

@@ -170,7 +170,33 @@ dict for {name net} $touched {
 utl::info FLW 941 "$::env(ECO_NAME): [dict size $touched] nets touched, $destroyed wires removed"
 
 global_route -end_incremental -resistance_aware
-detailed_route -output_drc $::env(REPORTS_DIR)/$::env(ECO_NAME)_route_drc.rpt -verbose 1
+
+# The router can stop on a pin of an untouched net that it rips up near a changed one
+# (DRT-1231, "does not have access point"); it did twice at the same register in the
+# second round with a 10% slew margin. The database keeps the wires of before the
+# route, so that net's wire is removed too and the route is run again, up to three
+# times.
+for {set attempt 1} {1} {incr attempt} {
+  set route_log $::env(LOG_DIR)/$::env(ECO_NAME)_route_$attempt.log
+  utl::teeFileBegin $route_log
+  set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/$::env(ECO_NAME)_route_drc.rpt -verbose 1} message]
+  utl::teeFileEnd
+  if {!$failed} {
+    break
+  }
+  set channel [open $route_log]
+  set route_text [read $channel]
+  close $channel
+  if {$attempt >= 3 || ![regexp {Pin (\S+) does not have access point} $route_text -> pin_name]} {
+    error "$::env(ECO_NAME): detailed route failed: $message"
+  }
+  set iterm [$block findITerm $pin_name]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} {
+    error "$::env(ECO_NAME): detailed route failed on $pin_name, whose wire cannot be removed: $message"
+  }
+  odb::dbWire_destroy [[$iterm getNet] getWire]
+  utl::info FLW 945 "$::env(ECO_NAME): route attempt $attempt stopped at $pin_name; its net's wire removed"
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
