@@ -111,12 +111,28 @@ top-corner-repair:
 # the changed nets, in two rounds: "eco" from the flow's layout, then "eco2" from the
 # first round's layout and extraction, each with the final report; GDS of the second.
 # The stage is redone only when the content of its inputs changes (inputs.sha256).
+# A round whose detailed route stops on a pin without an access point (DRT-1231) is run
+# again with that pin's net routed too, at most three times.
 TOP_BASE = build/fec_top/results/asap7/fec_top/base
 TOP_ECO = build/fec_top/results/asap7/fec_top/eco
 TOP_ECO2 = build/fec_top/results/asap7/fec_top/eco2
-TOP_ECO_INPUTS = $(TOP_BASE)/6_final.odb $(TOP_BASE)/6_final.spef $(TOP_BASE)/6_final.sdc \
+TOP_ECO_LOGS = build/fec_top/logs/asap7/fec_top/base
+TOP_ECO_INPUTS = $(TOP_BASE)/6_final.odb $(TOP_BASE)/6_final.spef $(TOP_BASE)/6_1_fill.sdc \
   flow/scripts/fec_top_eco.tcl flow/scripts/final_swaps.tcl flow/scripts/fec_top_final.tcl \
   flow/fec_top/config.mk flow/flow.mk constraints/fec_top.sdc
+
+# $(call eco_round,name,slew margin,source dir,target dir)
+eco_round = rm -f $(TOP_ECO_LOGS)/$(1).pins; \
+  for try in 1 2 3; do \
+    $(ORFS_TOP) run RUN_SCRIPT=flow/scripts/fec_top_eco.tcl RUN_LOG_NAME_STEM=$(1) CORNERS=slow \
+      ECO_NAME=$(1) ECO_SLEW_MARGIN=$(2) ECO_NEIGHBOUR_UM=1.5 ECO_RETRY_PINS=$(TOP_ECO_LOGS)/$(1).pins \
+      ECO_SOURCE_DIR=$(3) ECO_TARGET_DIR=$(4) && break; \
+    pin=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(TOP_ECO_LOGS)/$(1).log | head -1); \
+    if [ -z "$$pin" ] || [ $$try = 3 ]; then echo "top-eco: round $(1) failed"; exit 1; fi; \
+    echo "top-eco: round $(1) stopped on $$pin, run again with its net"; \
+    printf '%s\n' "$$pin" >> $(TOP_ECO_LOGS)/$(1).pins; \
+  done; \
+  cp $(3)/6_1_fill.sdc $(4)/6_final.sdc
 
 .PHONY: top-eco
 top-eco:
@@ -124,12 +140,8 @@ top-eco:
 	if [ -s $(TOP_ECO2)/6_final.gds ] && [ "$$sum" = "$$(cat $(TOP_ECO2)/inputs.sha256 2>/dev/null)" ]; then \
 	  echo "top-eco: inputs unchanged since $(TOP_ECO2) was made"; exit 0; fi; \
 	rm -f $(TOP_ECO2)/inputs.sha256; \
-	$(ORFS_TOP) run RUN_SCRIPT=flow/scripts/fec_top_eco.tcl RUN_LOG_NAME_STEM=eco CORNERS=slow \
-	  ECO_NAME=eco ECO_SLEW_MARGIN=0 ECO_NEIGHBOUR_UM=1.5 ECO_SOURCE_DIR=$(TOP_BASE) ECO_TARGET_DIR=$(TOP_ECO) || exit 1; \
-	cp $(TOP_BASE)/6_final.sdc $(TOP_ECO)/6_final.sdc && \
+	$(call eco_round,eco,0,$(TOP_BASE),$(TOP_ECO)); \
 	$(ORFS_TOP) FLOW_VARIANT=eco do-6_report || exit 1; \
-	$(ORFS_TOP) run RUN_SCRIPT=flow/scripts/fec_top_eco.tcl RUN_LOG_NAME_STEM=eco2 CORNERS=slow \
-	  ECO_NAME=eco2 ECO_SLEW_MARGIN=5 ECO_NEIGHBOUR_UM=1.5 ECO_SOURCE_DIR=$(TOP_ECO) ECO_TARGET_DIR=$(TOP_ECO2) || exit 1; \
-	cp $(TOP_BASE)/6_final.sdc $(TOP_ECO2)/6_final.sdc && \
+	$(call eco_round,eco2,5,$(TOP_ECO),$(TOP_ECO2)); \
 	$(ORFS_TOP) FLOW_VARIANT=eco2 do-6_report do-gds || exit 1; \
 	echo "$$sum" > $(TOP_ECO2)/inputs.sha256

@@ -160,6 +160,27 @@ dict for {name inst} $neighbours {
 }
 utl::info FLW 944 "$::env(ECO_NAME): [dict size $neighbours] cells beside the changed ones add [expr {[dict size $touched] - $changed_count}] nets ($clock_kept clock nets kept)"
 
+# wires of the nets on pins where an earlier try of this round stopped
+# The router can stop on a pin of an untouched net that it rips up near a changed one
+# (DRT-1231, "does not have access point"): the second round did, twice at the same
+# register's D pin. Routing the session again after the error left 181 markers that
+# no pass removed, so the stage runs the round again with that pin's net among the
+# removed wires (flow/flow.mk lists the pins in ECO_RETRY_PINS, a file a line each).
+set retry_pins {}
+if {[info exists ::env(ECO_RETRY_PINS)] && [file exists $::env(ECO_RETRY_PINS)]} {
+  set channel [open $::env(ECO_RETRY_PINS)]
+  set retry_pins [split [string trim [read $channel]] "\n"]
+  close $channel
+}
+foreach pin_name $retry_pins {
+  set iterm [$block findITerm $pin_name]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    utl::error FLW 946 "$::env(ECO_NAME): retry pin $pin_name is not in the block"
+  }
+  dict set touched [[$iterm getNet] getName] [$iterm getNet]
+  utl::info FLW 945 "$::env(ECO_NAME): the net on $pin_name is routed again"
+}
+
 set destroyed 0
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
@@ -171,32 +192,7 @@ utl::info FLW 941 "$::env(ECO_NAME): [dict size $touched] nets touched, $destroy
 
 global_route -end_incremental -resistance_aware
 
-# The router can stop on a pin of an untouched net that it rips up near a changed one
-# (DRT-1231, "does not have access point"); it did twice at the same register in the
-# second round with a 10% slew margin. The database keeps the wires of before the
-# route, so that net's wire is removed too and the route is run again, up to three
-# times.
-for {set attempt 1} {1} {incr attempt} {
-  set route_log $::env(LOG_DIR)/$::env(ECO_NAME)_route_$attempt.log
-  utl::teeFileBegin $route_log
-  set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/$::env(ECO_NAME)_route_drc.rpt -verbose 1} message]
-  utl::teeFileEnd
-  if {!$failed} {
-    break
-  }
-  set channel [open $route_log]
-  set route_text [read $channel]
-  close $channel
-  if {$attempt >= 3 || ![regexp {Pin (\S+) does not have access point} $route_text -> pin_name]} {
-    error "$::env(ECO_NAME): detailed route failed: $message"
-  }
-  set iterm [$block findITerm $pin_name]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} {
-    error "$::env(ECO_NAME): detailed route failed on $pin_name, whose wire cannot be removed: $message"
-  }
-  odb::dbWire_destroy [[$iterm getNet] getWire]
-  utl::info FLW 945 "$::env(ECO_NAME): route attempt $attempt stopped at $pin_name; its net's wire removed"
-}
+detailed_route -output_drc $::env(REPORTS_DIR)/$::env(ECO_NAME)_route_drc.rpt -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
