@@ -191,11 +191,16 @@ module fec_cw_buffer
   end
 
   // read data, two edges after the read left the sequencer
+  // (the bank's word is selected apart from its low bits, since Icarus rejects a
+  // part select behind a variable index into a packed array)
   logic [1:0] rd_bank_pipe;
+  logic [2*SRAM_BITS-1:0] rd_word;
+
+  assign rd_word = port_rdata[rd_bank_pipe[1]];
 
   always_ff @(posedge clk) begin
     rd_bank_pipe <= {rd_bank_pipe[0], rd_bank};
-    rd_data <= port_rdata[rd_bank_pipe[1]][BEAT_BITS-1:0];
+    rd_data <= rd_word[BEAT_BITS-1:0];
   end
 
 endmodule
