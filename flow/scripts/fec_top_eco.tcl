@@ -21,7 +21,10 @@ set ::clock_tree_built 1
 read_sdc $::env(FEC_SDC)
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
-read_spef $::env(ECO_SOURCE_DIR)/6_final.spef
+# one extraction serves every corner loaded (the kit has one set of RC rules)
+foreach corner [sta::corners] {
+  read_spef -corner [$corner name] $::env(ECO_SOURCE_DIR)/6_final.spef
+}
 
 proc slack_line {} {
   return [format "setup %.1f ps, tns %.1f ps, hold %.1f ps" \
@@ -67,6 +70,11 @@ report_check_types -max_slew -max_capacitance -violators
 # routed again.
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal -skip_gate_cloning -verbose
+# Hold repair where the round asks for it (ECO_HOLD_MARGIN in ps, with the corners
+# that the round loads), after the slew and setup repair have changed the paths.
+if {[info exists ::env(ECO_HOLD_MARGIN)] && $::env(ECO_HOLD_MARGIN) ne ""} {
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_buffer_removal -skip_gate_cloning -verbose
+}
 
 # Only new and resized cells move in legalization.
 set held {}
