@@ -22,8 +22,8 @@ read_sdc $::env(FEC_SDC)
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 # one extraction serves every corner loaded (the kit has one set of RC rules)
-foreach corner [sta::corners] {
-  read_spef -corner [$corner name] $::env(ECO_SOURCE_DIR)/6_final.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(ECO_SOURCE_DIR)/6_final.spef
 }
 
 proc slack_line {} {
