@@ -62,7 +62,7 @@ floorplan-checks:
 # checks that read the flow's results
 test: model-test
 	$(MAKE) -j 2 function-top ci-flow
-	$(MAKE) function-tile early-tile early-top floorplan-checks
+	$(MAKE) function-tile early-tile early-top floorplan-checks xcheck
 
 # Sign-off from a clean checkout: both levels to GDS, the command on each level, the
 # project's own checks on the final layouts, and the hand-off views.

@@ -92,7 +92,7 @@ Verilator 5, Icarus Verilog 12 or later, KLayout and Python 3.11 with pytest. `.
 
 | Command | What it does |
 |---|---|
-| `make test` | What CI runs: model tests; lock, design, bench, coverage and mutants at the top; the tile's bench; the tile flow through global placement; the top's synthesis; `signoff run --early` on both levels; the floorplan and scan check with its fault demonstration |
+| `make test` | What CI runs: model tests; lock, design, bench, coverage and mutants at the top; the tile's bench; the tile flow through global placement; the top's synthesis; `signoff run --early` on both levels; the floorplan and scan check with its fault demonstration; the four-state simulation |
 | `make signoff` | Both levels from RTL to GDS (`make layout`), the sign-off command on each level, the own checks (`make own-checks`) and the hand-off views (`make handoff`, under `build/handoff`) |
 | `make tile-place`, `make top-place`, `make top-eco` | The flow per level and stage (see `flow/flow.mk`); `top-eco` is the scripted ECO stage of the routed top |
 | `make check-floorplan LEVEL=...` | The layout, floorplan and scan target check on a database |
