@@ -23,3 +23,4 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,util_pct,cells,
 15_top_grt_resistance_aware,2026-12-25,fec_top,5_1_grt,-14.1,-24.7,10.0,0,,,,,3949de7,same tree; -resistance_aware; 64 repair_design buffers; 220 hold buffers
 16_top_routed,2026-12-25,fec_top,6_final,-45.3,-279,4.5,0,0,9983,22.6,68620,3949de7,routed (base); sign-off 25 passed; slew 111 pins over; 18 bare scan ports; flat setup -45.6 ps SS
 16_top_eco,2026-12-25,fec_top,6_final,4.2,0,4.8,0,0,,22.6,68756,eeff435,ECO variant; flat timing all modes and corners pass (func SS setup +4.8 hold +6.2; FF hold +1.1); whole sign-off 28 passed, electrical failed (6 slew pins at SS); sign-off setup +4.2 SS hold +4.8 FF
+17_top_eco2,2026-12-25,fec_top,6_final,1.8,0,3.9,0,0,9998,,68799,367b2b9,second ECO round (variant eco2); sign-off 27 passed: electrical open (wire2641/A 337 ps at SS) and levels failed on a tile report older than 037072f; hold worst at SS (FF +5.1); flat func SS setup -0.0 ps on bus_out[344]

@@ -9,20 +9,23 @@ levels: `fec_tile`, hardened once and placed eight times, and `fec_top`.
 
 ![fec_top routed](runs/fec_top_routed.png)
 
-The routed top after its ECO stage on the 594 x 204.66 um die (run 16): tiles in two rows, SRAMs and
-the top's logic in the band. `runs/fec_tile_routed.png` shows the routed tile of run 13.
+The routed top after the second round of its ECO stage on the 594 x 204.66 um die (run 17): tiles in
+two rows, SRAMs and the top's logic in the band. `runs/fec_tile_routed.png` shows the routed tile of run 13.
 
 **Status: the tile is signed off (SIGNOFF PASS, run 13); the top is not.** The top is routed to GDS
-on the signed-off tile and mended by a scripted ECO stage. On that layout flat timing across both levels
-meets setup and hold in both modes at both corners, and sign-off's slack passes, but six pins exceed
-the slew limit at SS, so the whole sign-off run ends with 28 checks passed and `electrical` failed
-(run 16). The open items are in `signoff/pending` and below.
+on the signed-off tile and mended by a scripted ECO stage of two rounds. On the second round's layout
+sign-off's slack passes in every mode and at every corner, but one pin exceeds the slew limit
+(`wire2641/A`, 337 ps against 320 ps at SS), so `electrical` stays open (27 checks passed, `levels` failed only because the tile's report predated commit 037072f and passes since the tile was signed off again, run 17), and
+flat timing misses setup at SS by less than 0.05 ps on one bus output. The open items are in
+`signoff/pending` and below.
 
 The RTL is frozen at commit ea90bc9; a later change to `rtl/` needs a reason from a report, a review
-finding or a failing test. Every figure names its run: the records are in `runs/`, the table of runs is
+finding or a failing test. One change since: 037072f, because the four-state simulation could not
+compile the codeword buffer's read select from ea90bc9 on (same function; the layouts were
+synthesized from ea90bc9, and sign-off's equiv and rtl checks pass them against 037072f). Every figure names its run: the records are in `runs/`, the table of runs is
 `runs/runs.csv`, and the sign-off figures of the tile are in `runs/signoff.csv`. The runs of this status
-were made on the trees of commits 8079b42 to 4c18525 (the later commits are text only); the earlier
-records name their own.
+were made on the trees of commits 8079b42 to 367b2b9 (runs 13 to 17; the later commits are text,
+CI and the pending list); the earlier records name their own.
 
 ## Targets and results
 
@@ -33,20 +36,20 @@ records name their own.
 | Results bit-exact against the model | all runs | 11 of 11 bench runs; gate-level on the routed tile | 13 |
 | Mutants | 85% of 30, 70% of 20 | tile 27 of 30, 17 of 20; top 29 of 30, 18 of 20; every survivor traced in run 14 | 13, 14 |
 | Coverage | 90% lines and branches | 100% lines (216 of 216) and branches (73 of 73) | 13 |
-| Core clock, setup at SS | 889 ps, slack >= 0 | tile +18.6 ps; top +4.2 ps (sign-off, ECO layout; -45.3 ps before the ECO) | 13, 16 |
-| Hold at FF | slack >= 0 | tile +5.2 ps; top +4.8 ps (sign-off, ECO layout) | 13, 16 |
-| Flat timing across the levels | slack >= 0, every mode and corner | ECO layout, top with eight tile netlists: func setup +4.8 ps SS, hold +6.2 ps SS and +1.1 ps FF; shift hold +1.1 ps FF | 16 |
+| Core clock, setup at SS | 889 ps, slack >= 0 | tile +18.6 ps; top +1.8 ps (sign-off, second ECO round; +4.2 ps after the first, -45.3 ps before the ECO) | 13, 16, 17 |
+| Hold at FF | slack >= 0 | tile +5.2 ps; top +5.1 ps (sign-off, second ECO round; +3.9 ps at SS) | 13, 17 |
+| Flat timing across the levels | slack >= 0, every mode and corner | second ECO round, top with eight tile netlists: func setup misses by under 0.05 ps at SS on `bus_out[344]` (1 endpoint; +4.8 ps after the first round), hold +7.3 ps SS and +1.0 ps FF; shift hold +1.0 ps FF | 16, 17 |
 | Tile utilization | 58% | 58.5% routed | 13 |
 | Channels between tiles | at most 12 um | 8.1 um | 13 (layout check) |
-| SLVT share | at most 35% per level | tile 27.8%; top 5.5% | 13, 16 |
-| Slice registers | within 1.5 um of their sites | tile 911 and top 1,466 at 0.000 um | 13, 16 |
-| Static IR drop | 3% (tile 1%, top 2%) | tile 0.38% (of its 1%); top 1.78% (of its 2%) | 13, 16 |
-| Clock trees | (sign-off's clock and port rules) | tile: latency 198 ps at SS, skew 36 ps, port skew 21.6 ps, slew 29 ps; top: latency 444 ps at SS, port skew 25.6 ps, slew 52 ps (sign-off); the own check across the tile ports fails, with launch up to 91.5 ps after capture against the specification's 30 ps | 13, 16 |
+| SLVT share | at most 35% per level | tile 27.8%; top 5.5% | 13, 17 |
+| Slice registers | within 1.5 um of their sites | tile 911 and top 1,466 at 0.000 um | 13, 17 |
+| Static IR drop | 3% (tile 1%, top 2%) | tile 0.38% (of its 1%); top 1.78% (of its 2%) | 13, 17 |
+| Clock trees | (sign-off's clock and port rules) | tile: latency 198 ps at SS, skew 36 ps, port skew 21.6 ps, slew 29 ps; top: latency 444 ps at SS, port skew 28.9 ps, slew 52 ps (sign-off); the own check across the tile ports fails, with launch up to 90.1 ps after capture against the specification's 30 ps | 13, 17 |
 | Tile cells | about 26,000 | 33,880 at synthesis, 34,984 routed | 13 |
-| Top cells of its own | about 18,000 (size limit 54,000) | 52,705 logic cells at synthesis (flat, sign-off size passes), 68,756 placed on the ECO layout | 12, 16 |
+| Top cells of its own | about 18,000 (size limit 54,000) | 52,705 logic cells at synthesis (flat, sign-off size passes), 68,799 placed on the second ECO round's layout | 12, 17 |
 | Die | about 3:1 | 594 x 204.66 um (2.90:1); tile 132.084 x 66.96 um | spec, Floorplan |
-| Power (workload, TT) | - | tile 13.0 mW; top 199.5 mW with its eight tiles | 13, 16 |
-| DRC, LVS, routing | clean | tile and top (ECO layout): sign-off drc, lvs and routing pass, 0 router markers | 13, 16 |
+| Power (workload, TT) | - | tile 13.0 mW; top 199.4 mW with its eight tiles | 13, 17 |
+| DRC, LVS, routing | clean | tile and top (second ECO round): sign-off drc, lvs and routing pass, 0 router markers | 13, 17 |
 
 ## Closed and open
 
@@ -56,7 +59,7 @@ Closed:
 - Reference model with 81 unit tests, generated cases, the RTL at `CHIEN_PAR` = 10 (frozen), the
   self-checking bench with eleven runs.
 - `fec_tile` from RTL to GDS and its views (abstract, Liberty per corner, netlist, parasitics):
-  SIGNOFF PASS with every check (run 13), and the project's own checks on its layout: layout and scan
+  SIGNOFF PASS with every check (run 13; again after 037072f, run 17), and the project's own checks on its layout: layout and scan
   targets, scan shift through both chains, flat timing of the tile alone in both modes at both corners.
 - The project's own checks, each with a fault demonstration: layout and scan targets (utilization,
   channels, SLVT share, slice sites, pins, keep-outs, chains), scan shift simulation of every chain,
@@ -65,22 +68,32 @@ Closed:
 - `make signoff` (both levels to GDS, the sign-off command on each, the own checks, the hand-off
   views) and `make handoff`.
 - CI (`.ci/run`, `make test`) passes in a fresh clone of 6ee1816 in 23.5 minutes with an empty HOME, beside
-  a sign-off run (20.2 minutes for 3949de7 beside a routing run); the aim is 20 minutes.
+  a sign-off run (20.2 minutes for 3949de7 beside a routing run), and passed on the landing of
+  2d2624f..21451ff in 1,280 s (21.3 minutes) by the landing check's own timing; the aim is 20 minutes.
+  It now also runs the four-state simulation (about 45 s more).
 
 Open (each with its figure in `signoff/pending`):
-- `fec_top` is not signed off: on the ECO layout six pins exceed the 320 ps slew limit at SS (the scan
-  port buffers that the ECO placed at the pins, 499 ps at worst), and a second ECO round has not been
-  run (`fec_top:electrical`). Its figures are therefore not recorded in `runs/signoff.csv`
-  (`fec_top:record`). Every other check of the whole sign-off run passes on the ECO layout (run 16).
-- The own clock check fails across the tile ports: 1,120 of 3,200 register pairs launch more than the
-  specification's 30 ps after their capture (91.5 ps at SS), though flat timing meets
+- `fec_top` is not signed off: on the second ECO round's layout one pin exceeds the 320 ps slew limit
+  (`wire2641/A`, 337 ps at SS, 324 ps at TT), which that round's `repair_design` left as it was; a
+  third round has not been run (`fec_top:electrical`). The other checks of the whole run pass, apart
+  from `levels`, which failed only because the tile's sign-off report was older than the RTL change of
+  037072f; the tile was signed off again after it (run 17). The top's figures in `runs/signoff.csv`
+  were written by that run (`--record`), which is not signed off.
+- Flat timing of that layout misses setup at SS by less than 0.05 ps on one bus output
+  (`bus_out[344]`), where sign-off passes (`flat_timing`).
+- The own clock check fails across the tile ports: 1,103 of 3,200 register pairs launch more than the
+  specification's 30 ps after their capture (90.1 ps at SS, 56.5 ps at FF). A delay on each tile's
+  clock pin cannot close it (empty ranges for tiles 2 and 3 at SS, and tile 0 needs opposite delays at
+  SS and FF, run 17); the top's tree has to follow the tiles' insertion at both corners
   (`clock_port_skew`).
 - The pass-through stage registers are clocked up to 69 ps before the mean arrival that the bus port
   delays count from, which the ECO's repeaters now absorb; the tree has not been balanced for them.
 - Cell counts over the requirements' estimates, and the locked planned sizes, which are twice the
   requirements' estimates (`lock_planned_cells`).
-- `make signoff` has not been run from a clean checkout in one go: its stages were run one by one in
-  this work folder, as the run records say.
+- `make signoff` has not completed from a clean checkout: in a fresh clone it built the tile (the same
+  database as the work folder's, byte for byte), signed it off, and routed the top, and was stopped in
+  the top's first ECO round for memory (run 17); the top's ECO stage, sign-off and own checks ran in
+  this work folder only.
 
 ## Tools
 
@@ -94,7 +107,7 @@ Verilator 5, Icarus Verilog 12 or later, KLayout and Python 3.11 with pytest. `.
 |---|---|
 | `make test` | What CI runs: model tests; lock, design, bench, coverage and mutants at the top; the tile's bench; the tile flow through global placement; the top's synthesis; `signoff run --early` on both levels; the floorplan and scan check with its fault demonstration; the four-state simulation |
 | `make signoff` | Both levels from RTL to GDS (`make layout`), the sign-off command on each level, the own checks (`make own-checks`) and the hand-off views (`make handoff`, under `build/handoff`) |
-| `make tile-place`, `make top-place`, `make top-eco` | The flow per level and stage (see `flow/flow.mk`); `top-eco` is the scripted ECO stage of the routed top |
+| `make tile-place`, `make top-place`, `make top-eco` | The flow per level and stage (see `flow/flow.mk`); `top-eco` is the scripted ECO stage of the routed top, in two rounds, redone only when its inputs' content changes |
 | `make check-floorplan LEVEL=...` | The layout, floorplan and scan target check on a database |
 | `make scan-shift LEVEL=...`, `make flat-timing`, `make clock-check` | Scan shift through every chain, flat timing across the levels, clock trees; each has a `-fault` target |
 | `make xcheck` | The four-state simulation: no control output unknown after reset |
