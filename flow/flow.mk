@@ -44,11 +44,26 @@ tile-clock-report:
 	    CORNERS=$$corner CLOCK_SOURCE=$(TILE_CLOCK_SOURCE) | sed -n '/^clock_report/,$$p' || exit 1; \
 	done
 
+# The flow redoes the top's synthesis, and every stage after it, when a library file is
+# newer than its result, so a view written again with the same content keeps the date
+# of the one before (the views are the same byte for byte when the tile is).
+TILE_VIEW_DIR = build/fec_tile/results/asap7/fec_tile/base
+TILE_VIEW_FILES = fec_tile.lef fec_tile_slow.lib fec_tile_fast.lib fec_tile_typ.lib
 tile-views:
+	kept=$$(mktemp -d) || exit 1; \
+	for file in $(TILE_VIEW_FILES); do \
+	  if [ -e $(TILE_VIEW_DIR)/$$file ]; then cp -p $(TILE_VIEW_DIR)/$$file $$kept/ || exit 1; fi; \
+	done; \
 	for corner in slow fast typ; do \
 	  $(ORFS_TILE) run RUN_SCRIPT=flow/scripts/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
 	    CORNERS=$$corner VIEW_CORNER=$$corner VIEW_SOURCE=$(TILE_VIEW_SOURCE) || exit 1; \
-	done
+	done; \
+	for file in $(TILE_VIEW_FILES); do \
+	  if cmp -s $(TILE_VIEW_DIR)/$$file $$kept/$$file; then \
+	    touch -r $$kept/$$file $(TILE_VIEW_DIR)/$$file; echo "tile-views: $$file unchanged, date kept"; \
+	  else echo "tile-views: $$file written"; fi; \
+	done; \
+	rm -rf $$kept
 
 top-synth: tile-views
 	$(ORFS_TOP) synth
@@ -72,7 +87,7 @@ top-finish:
 	$(ORFS_TOP) finish
 
 TOP_VIEW_SOURCE ?= 6_final
-TOP_VIEW_VARIANT ?= eco2
+TOP_VIEW_VARIANT ?= eco3
 top-views:
 	for corner in slow fast typ; do \
 	  $(ORFS_TOP) FLOW_VARIANT=$(TOP_VIEW_VARIANT) run RUN_SCRIPT=flow/scripts/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
@@ -108,40 +123,54 @@ top-corner-repair:
 	cp $(TOP_RESULTS)/$$src.odb $(TOP_RESULTS)/4_cts.odb
 
 # Slew and setup repair on the routed top with its extracted parasitics, routing only
-# the changed nets, in two rounds: "eco" from the flow's layout, then "eco2" from the
-# first round's layout and extraction, each with the final report; GDS of the second.
-# The stage is redone only when the content of its inputs changes (inputs.sha256).
+# the changed nets, in rounds, each from the layout and extraction of the one before:
+# "eco" from the flow's layout (no slew margin, 5 ps setup margin), "eco2" (5% slew
+# margin), "eco3" (5% slew margin, 10 ps setup margin), each with the final report and
+# GDS of the last. A round is redone only when the content of its inputs (the layout
+# and extraction it starts from, the scripts, configuration, constraints and the
+# round's settings) changes: inputs.sha256 in its results folder.
 # A round whose detailed route stops on a pin without an access point (DRT-1231) is run
 # again with that pin's net routed too, at most three times.
-TOP_BASE = build/fec_top/results/asap7/fec_top/base
-TOP_ECO = build/fec_top/results/asap7/fec_top/eco
-TOP_ECO2 = build/fec_top/results/asap7/fec_top/eco2
+TOP_RESULTS_ROOT = build/fec_top/results/asap7/fec_top
 TOP_ECO_LOGS = build/fec_top/logs/asap7/fec_top/base
-TOP_ECO_INPUTS = $(TOP_BASE)/6_final.odb $(TOP_BASE)/6_final.spef $(TOP_BASE)/6_1_fill.sdc \
-  flow/scripts/fec_top_eco.tcl flow/scripts/final_swaps.tcl flow/scripts/fec_top_final.tcl \
-  flow/fec_top/config.mk flow/flow.mk constraints/fec_top.sdc
+# name,slew margin (%),setup margin (ps),source
+TOP_ECO_ROUNDS ?= eco,0,5,base eco2,5,5,eco eco3,5,10,eco2
+TOP_ECO_LAST = $(firstword $(subst $(comma), ,$(lastword $(TOP_ECO_ROUNDS))))
+comma := ,
+TOP_ECO_SCRIPTS = flow/scripts/fec_top_eco.tcl flow/scripts/final_swaps.tcl flow/scripts/fec_top_final.tcl \
+  flow/fec_top/config.mk constraints/fec_top.sdc
+# settings of every round: the buffer for a pin that repair_design leaves over the slew
+# limit, its clearance from a block, and the reach of the neighbours' nets routed again
+TOP_ECO_SETTINGS = ECO_SPLIT_BUFFER=BUFx6f_ASAP7_75t_R ECO_BLOCK_CLEAR_UM=1 ECO_NEIGHBOUR_UM=1.5
 
-# $(call eco_round,name,slew margin,source dir,target dir)
-eco_round = rm -f $(TOP_ECO_LOGS)/$(1).pins; \
-  for try in 1 2 3; do \
-    $(ORFS_TOP) run RUN_SCRIPT=flow/scripts/fec_top_eco.tcl RUN_LOG_NAME_STEM=$(1) CORNERS=slow \
-      ECO_NAME=$(1) ECO_SLEW_MARGIN=$(2) ECO_NEIGHBOUR_UM=1.5 ECO_RETRY_PINS=$(TOP_ECO_LOGS)/$(1).pins \
-      ECO_SOURCE_DIR=$(3) ECO_TARGET_DIR=$(4) && break; \
-    pin=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(TOP_ECO_LOGS)/$(1).log | head -1); \
-    if [ -z "$$pin" ] || [ $$try = 3 ]; then echo "top-eco: round $(1) failed"; exit 1; fi; \
-    echo "top-eco: round $(1) stopped on $$pin, run again with its net"; \
-    printf '%s\n' "$$pin" >> $(TOP_ECO_LOGS)/$(1).pins; \
-  done; \
-  cp $(3)/6_1_fill.sdc $(4)/6_final.sdc
-
-.PHONY: top-eco
+.PHONY: top-eco top-eco-round
 top-eco:
-	sum=$$(cat $(TOP_ECO_INPUTS) | sha256sum | cut -d' ' -f1) || exit 1; \
-	if [ -s $(TOP_ECO2)/6_final.gds ] && [ "$$sum" = "$$(cat $(TOP_ECO2)/inputs.sha256 2>/dev/null)" ]; then \
-	  echo "top-eco: inputs unchanged since $(TOP_ECO2) was made"; exit 0; fi; \
-	rm -f $(TOP_ECO2)/inputs.sha256; \
-	$(call eco_round,eco,0,$(TOP_BASE),$(TOP_ECO)); \
-	$(ORFS_TOP) FLOW_VARIANT=eco do-6_report || exit 1; \
-	$(call eco_round,eco2,5,$(TOP_ECO),$(TOP_ECO2)); \
-	$(ORFS_TOP) FLOW_VARIANT=eco2 do-6_report do-gds || exit 1; \
-	echo "$$sum" > $(TOP_ECO2)/inputs.sha256
+	for round in $(TOP_ECO_ROUNDS); do \
+	  set -- $${round//,/ }; \
+	  gds=$$( [ $$1 = $(TOP_ECO_LAST) ] && echo 1 || echo 0 ); \
+	  $(MAKE) --no-print-directory top-eco-round ECO_ROUND=$$1 ECO_SLEW=$$2 ECO_SETUP=$$3 ECO_FROM=$$4 ECO_GDS=$$gds || exit 1; \
+	done
+
+# one round: ECO_ROUND, ECO_SLEW, ECO_SETUP, ECO_FROM, ECO_GDS (1 on the last round)
+top-eco-round:
+	source=$(TOP_RESULTS_ROOT)/$(ECO_FROM); target=$(TOP_RESULTS_ROOT)/$(ECO_ROUND); \
+	pins=$(TOP_ECO_LOGS)/$(ECO_ROUND).pins; \
+	sum=$$( { cat $$source/6_final.odb $$source/6_final.spef $$source/6_1_fill.sdc $(TOP_ECO_SCRIPTS) && \
+	  echo "$(ECO_ROUND) $(ECO_SLEW) $(ECO_SETUP) $(ECO_FROM) $(ECO_GDS) $(TOP_ECO_SETTINGS)"; } | sha256sum | cut -d' ' -f1 ) || exit 1; \
+	done_file=$$target/6_final.$$( [ $(ECO_GDS) = 1 ] && echo gds || echo spef ); \
+	if [ -s $$done_file ] && [ "$$sum" = "$$(cat $$target/inputs.sha256 2>/dev/null)" ]; then \
+	  echo "top-eco: round $(ECO_ROUND): inputs unchanged since $$target was made"; exit 0; fi; \
+	rm -f $$target/inputs.sha256 $$pins; \
+	for try in 1 2 3; do \
+	  $(ORFS_TOP) run RUN_SCRIPT=flow/scripts/fec_top_eco.tcl RUN_LOG_NAME_STEM=$(ECO_ROUND) CORNERS=slow \
+	    ECO_NAME=$(ECO_ROUND) ECO_SLEW_MARGIN=$(ECO_SLEW) ECO_SETUP_MARGIN=$(ECO_SETUP) \
+	    $(TOP_ECO_SETTINGS) ECO_RETRY_PINS=$$pins \
+	    ECO_SOURCE_DIR=$$source ECO_TARGET_DIR=$$target && break; \
+	  pin=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(TOP_ECO_LOGS)/$(ECO_ROUND).log | head -1); \
+	  if [ -z "$$pin" ] || [ $$try = 3 ]; then echo "top-eco: round $(ECO_ROUND) failed"; exit 1; fi; \
+	  echo "top-eco: round $(ECO_ROUND) stopped on $$pin, run again with its net"; \
+	  printf '%s\n' "$$pin" >> $$pins; \
+	done; \
+	cp $$source/6_1_fill.sdc $$target/6_final.sdc; \
+	$(ORFS_TOP) FLOW_VARIANT=$(ECO_ROUND) do-6_report $$( [ $(ECO_GDS) = 1 ] && echo do-gds ) || exit 1; \
+	echo "$$sum" > $$target/inputs.sha256

@@ -69,7 +69,112 @@ report_check_types -max_slew -max_capacitance -violators
 # ECO_SLEW_MARGIN (percent) keeps the repaired nets under the limit after they are
 # routed again.
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
-repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal -skip_gate_cloning -verbose
+
+# pins that repair_design leaves over the limit
+# repair_design judges a net on its own wire estimate, and in the second round it left
+# wire2641/A at 337 ps on the extracted parasitics (runs/17): a bus bit whose repeaters
+# stand in the channels either side of tile 2, 139 um apart, routed on M2 to M4 through
+# the gap between the tile rows. A larger driver and a smaller load bring it only to
+# 288 ps on the flow's extraction, so a pin that the extraction still reads over the
+# limit gets a buffer that drives that pin alone, halfway from its driver or, where
+# that point is on a block, at the nearest free point straight above, below or beside
+# it (the channels and the gap between the tile rows have rows for repeaters).
+proc slew_violators {} {
+  with_output_to_variable text { report_check_types -max_slew -violators }
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    } elseif {[string match "*VIOLATED*" $line]} {
+      utl::error FLW 947 "$::env(ECO_NAME): slew report line not understood: $line"
+    }
+  }
+  return $pins
+}
+# block outlines widened by ECO_BLOCK_CLEAR_UM, and the core
+set clear [expr {round($::env(ECO_BLOCK_CLEAR_UM) * $dbu)}]
+set block_boxes {}
+foreach inst [$block getInsts] {
+  if {![$inst isBlock]} continue
+  set box [$inst getBBox]
+  lappend block_boxes [list [expr {[$box xMin] - $clear}] [expr {[$box yMin] - $clear}] \
+    [expr {[$box xMax] + $clear}] [expr {[$box yMax] + $clear}]]
+}
+set core [$block getCoreArea]
+proc free_at {x y} {
+  global core block_boxes
+  if {$x < [$core xMin] || $x > [$core xMax] || $y < [$core yMin] || $y > [$core yMax]} {
+    return 0
+  }
+  foreach box $block_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      return 0
+    }
+  }
+  return 1
+}
+proc free_point {x y step reach} {
+  for {set d 0} {$d <= $reach} {incr d $step} {
+    foreach {dx dy} [list 0 [expr {-$d}] 0 $d [expr {-$d}] 0 $d 0] {
+      if {[free_at [expr {$x + $dx}] [expr {$y + $dy}]]} {
+        return [list [expr {$x + $dx}] [expr {$y + $dy}]]
+      }
+    }
+  }
+  return {}
+}
+set row_step [[[lindex [$block getRows] 0] getSite] getHeight]
+set split 0
+foreach pin_name [slew_violators] {
+  set iterm [$block findITerm $pin_name]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    utl::warn FLW 948 "$::env(ECO_NAME): $pin_name over the slew limit is not a cell pin; left as it is"
+    continue
+  }
+  set net [$iterm getNet]
+  set driver NULL
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      set driver $other
+    }
+  }
+  if {$driver eq "NULL"} {
+    utl::warn FLW 949 "$::env(ECO_NAME): the net on $pin_name has no cell driver; left as it is"
+    continue
+  }
+  set load_box [[$iterm getInst] getBBox]
+  set drive_box [[$driver getInst] getBBox]
+  set xm [expr {([$drive_box xMin] + [$drive_box xMax] + [$load_box xMin] + [$load_box xMax]) / 4}]
+  set ym [expr {([$drive_box yMin] + [$drive_box yMax] + [$load_box yMin] + [$load_box yMax]) / 4}]
+  set point [free_point $xm $ym $row_step [expr {round(40 * $dbu)}]]
+  if {$point eq {}} {
+    utl::warn FLW 952 "$::env(ECO_NAME): no free point within 40 um of the middle of the net on $pin_name; left as it is"
+    continue
+  }
+  lassign $point x y
+  set x [expr {$x / double($dbu)}]
+  set y [expr {$y / double($dbu)}]
+  # this OpenROAD crashes in insert_buffer on a load pin without a name for the buffer
+  insert_buffer -buffer_cell $::env(ECO_SPLIT_BUFFER) -load_pins [get_pins $pin_name] -location [list $x $y] \
+    -buffer_name "$::env(ECO_NAME)_split$split" -net_name "$::env(ECO_NAME)_split${split}_net"
+  # the buffer's name gets a number appended
+  set buffer NULL
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      set buffer [[$other getInst] getName]
+    }
+  }
+  utl::info FLW 950 [format "%s: buffer %s for %s from %s at (%.2f, %.2f) um, %.1f um from the middle" \
+    $::env(ECO_NAME) $buffer $pin_name [[$driver getInst] getName] $x $y \
+    [expr {(abs($x * $dbu - $xm) + abs($y * $dbu - $ym)) / double($dbu)}]]
+  incr split
+}
+utl::info FLW 951 "$::env(ECO_NAME): $split pins over the slew limit after repair_design given a buffer each"
+
+# ECO_SETUP_MARGIN (ps): the changed nets' routing took 3.7 ps of the second round's
+# 5.5 ps (runs/17), and flat timing then missed bus_out[344] by under 0.05 ps.
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal -skip_gate_cloning -verbose
 # Hold repair where the round asks for it (ECO_HOLD_MARGIN in ps, with the corners
 # that the round loads), after the slew and setup repair have changed the paths.
 if {[info exists ::env(ECO_HOLD_MARGIN)] && $::env(ECO_HOLD_MARGIN) ne ""} {
