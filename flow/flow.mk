@@ -111,16 +111,26 @@ place: tile-place top-place
 TOP_REPAIR_SOURCE ?= 4_1_cts
 TOP_REPAIR_CORNERS ?= slow fast slow fast
 
+# The sequence runs whenever the tree stage is made (about two minutes); a result with
+# the same content as the one before keeps its date, so that the flow does not route
+# the top again for an unchanged tree (the repair writes the same database byte for
+# byte from the same inputs).
 .PHONY: top-corner-repair
 top-corner-repair:
+	kept=$$(mktemp -d) || exit 1; \
+	if [ -e $(TOP_RESULTS)/4_cts.odb ]; then cp -p $(TOP_RESULTS)/4_cts.odb $$kept/ || exit 1; fi; \
 	src=$(TOP_REPAIR_SOURCE); step=2; \
 	for corner in $(TOP_REPAIR_CORNERS); do \
 	  target=4_$${step}_repair_$$corner; \
 	  $(ORFS_TOP) run RUN_SCRIPT=flow/scripts/corner_repair.tcl RUN_LOG_NAME_STEM=$$target \
-	    CORNERS=$$corner REPAIR_SOURCE=$$src REPAIR_TARGET=$$target || exit 1; \
+	    CORNERS=$$corner REPAIR_SOURCE=$$src REPAIR_TARGET=$$target || { rm -rf $$kept; exit 1; }; \
 	  src=$$target; step=$$((step + 1)); \
 	done; \
-	cp $(TOP_RESULTS)/$$src.odb $(TOP_RESULTS)/4_cts.odb
+	cp $(TOP_RESULTS)/$$src.odb $(TOP_RESULTS)/4_cts.odb; \
+	if cmp -s $(TOP_RESULTS)/4_cts.odb $$kept/4_cts.odb; then \
+	  touch -r $$kept/4_cts.odb $(TOP_RESULTS)/4_cts.odb; echo "top-corner-repair: 4_cts.odb unchanged, date kept"; \
+	else echo "top-corner-repair: 4_cts.odb written"; fi; \
+	rm -rf $$kept
 
 # Slew and setup repair on the routed top with its extracted parasitics, routing only
 # the changed nets, in rounds, each from the layout and extraction of the one before:
