@@ -73,12 +73,12 @@ repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
 # pins that repair_design leaves over the limit
 # repair_design judges a net on its own wire estimate, and in the second round it left
 # wire2641/A at 337 ps on the extracted parasitics (runs/17): a bus bit whose repeaters
-# stand in the channels either side of tile 2, 139 um apart, routed on M2 to M4 through
-# the gap between the tile rows. A larger driver and a smaller load bring it only to
-# 288 ps on the flow's extraction, so a pin that the extraction still reads over the
-# limit gets a buffer that drives that pin alone, halfway from its driver or, where
+# stand in the channels either side of north tile 2, 139 um apart, routed on M2 to M4
+# along the north edge of the centre band. A larger driver and a smaller load bring it
+# only to 288 ps on the flow's extraction, so a pin that the extraction still reads over
+# the limit gets a buffer that drives that pin alone, halfway from its driver or, where
 # that point is on a block, at the nearest free point straight above, below or beside
-# it (the channels and the gap between the tile rows have rows for repeaters).
+# it (the channels between the tiles and the centre band have rows for repeaters).
 proc slew_violators {} {
   with_output_to_variable text { report_check_types -max_slew -violators }
   set pins {}
