@@ -79,11 +79,24 @@ repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
 # the limit gets a buffer that drives that pin alone, halfway from its driver or, where
 # that point is on a block, at the nearest free point straight above, below or beside
 # it (the channels between the tiles and the centre band have rows for repeaters).
+# ECO_SPLIT_MARGIN (percent): the pins are read against a limit that much below
+# ECO_SLEW_LIMIT (the library's 320 ps), since the routing of the changed nets can add
+# to a pin that the round leaves just under the limit: the third round left
+# scan_out_12_buffer30822/A at 320.5 ps (runs/18). The design limit is raised out of
+# the way after the reading, and the library's limits stand.
 proc slew_violators {} {
+  set margin $::env(ECO_SPLIT_MARGIN)
+  set_max_transition [expr {$::env(ECO_SLEW_LIMIT) * (100.0 - $margin) / 100.0}] [current_design]
   with_output_to_variable text { report_check_types -max_slew -violators }
+  set_max_transition 1e6 [current_design]
+  # The design limit reaches pins that have no limit of their own, the ports and the
+  # blocks' pins, whose limits sign-off reads from their own views; those are left out.
   set pins {}
+  set block [ord::get_db_block]
   foreach line [split $text "\n"] {
     if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+      set iterm [$block findITerm $pin]
+      if {$iterm eq "NULL" || [[$iterm getInst] isBlock]} continue
       lappend pins $pin
     } elseif {[string match "*VIOLATED*" $line]} {
       utl::error FLW 947 "$::env(ECO_NAME): slew report line not understood: $line"
@@ -128,11 +141,19 @@ set row_step [[[lindex [$block getRows] 0] getSite] getHeight]
 set split 0
 foreach pin_name [slew_violators] {
   set iterm [$block findITerm $pin_name]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-    utl::warn FLW 948 "$::env(ECO_NAME): $pin_name over the slew limit is not a cell pin; left as it is"
+  if {[$iterm getNet] eq "NULL"} {
+    utl::warn FLW 948 "$::env(ECO_NAME): $pin_name over the slew limit is on no net; left as it is"
+    continue
+  }
+  if {[$iterm isOutputSignal]} {
+    utl::info FLW 954 "$::env(ECO_NAME): $pin_name is a driver's output; its load is repair_design's"
     continue
   }
   set net [$iterm getNet]
+  if {[$net getSigType] eq "CLOCK"} {
+    utl::warn FLW 953 "$::env(ECO_NAME): $pin_name over the slew limit is on a clock net; left to the tree"
+    continue
+  }
   set driver NULL
   foreach other [$net getITerms] {
     if {[$other isOutputSignal]} {
@@ -170,7 +191,7 @@ foreach pin_name [slew_violators] {
     [expr {(abs($x * $dbu - $xm) + abs($y * $dbu - $ym)) / double($dbu)}]]
   incr split
 }
-utl::info FLW 951 "$::env(ECO_NAME): $split pins over the slew limit after repair_design given a buffer each"
+utl::info FLW 951 "$::env(ECO_NAME): $split pins over the slew limit less $::env(ECO_SPLIT_MARGIN)% after repair_design given a buffer each"
 
 # ECO_SETUP_MARGIN (ps): the changed nets' routing took 3.7 ps of the second round's
 # 5.5 ps (runs/17), and flat timing then missed bus_out[344] by under 0.05 ps.
