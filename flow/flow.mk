@@ -150,10 +150,10 @@ comma := ,
 TOP_ECO_SCRIPTS = flow/scripts/fec_top_eco.tcl flow/scripts/final_swaps.tcl flow/scripts/fec_top_final.tcl \
   flow/fec_top/config.mk constraints/fec_top.sdc
 # settings of every round: the buffer for a pin that repair_design leaves over the
-# library's slew limit less a margin, its clearance from a block, and the reach of the
-# neighbours' nets routed again
+# library's slew limit less a margin, its clearance from a block, the reach of the
+# neighbours' nets routed again, and the length above which such a net keeps its wires
 TOP_ECO_SETTINGS = ECO_SPLIT_BUFFER=BUFx6f_ASAP7_75t_R ECO_SLEW_LIMIT=320 ECO_SPLIT_MARGIN=10 ECO_BLOCK_CLEAR_UM=1 \
-  ECO_NEIGHBOUR_UM=1.5
+  ECO_NEIGHBOUR_UM=1.5 ECO_NEIGHBOUR_NET_UM=20
 
 .PHONY: top-eco top-eco-round
 top-eco:

@@ -280,7 +280,44 @@ if {$reach > 0} {
     }
   }
 }
+# A long net keeps its wires too (ECO_NEIGHBOUR_NET_UM, the larger side of the box of
+# its pins): in the fourth round's first try a 141 um net over a south tile, routed
+# again only as a neighbour, came back at 375 ps against the 320 ps slew limit, and a
+# 238 um scan_out net at 344 ps, where the round before had left both under it
+# (runs/18). A pin of a kept net that the router cannot reach stops the round on
+# DRT-1231, and the retry below routes that net again.
+proc pin_box_side {net} {
+  set x0 {}
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    if {$x0 eq {}} {
+      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+    } else {
+      set x0 [expr {min($x0, [$box xMin])}]
+      set y0 [expr {min($y0, [$box yMin])}]
+      set x1 [expr {max($x1, [$box xMax])}]
+      set y1 [expr {max($y1, [$box yMax])}]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    if {$x0 eq {}} {
+      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+    } else {
+      set x0 [expr {min($x0, [$box xMin])}]
+      set y0 [expr {min($y0, [$box yMin])}]
+      set x1 [expr {max($x1, [$box xMax])}]
+      set y1 [expr {max($y1, [$box yMax])}]
+    }
+  }
+  if {$x0 eq {}} {
+    return 0
+  }
+  return [expr {max($x1 - $x0, $y1 - $y0)}]
+}
+set long_reach [expr {round($::env(ECO_NEIGHBOUR_NET_UM) * $dbu)}]
 set clock_kept 0
+set long_kept 0
 dict for {name inst} $neighbours {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -289,10 +326,14 @@ dict for {name inst} $neighbours {
       incr clock_kept
       continue
     }
+    if {[pin_box_side $net] > $long_reach} {
+      incr long_kept
+      continue
+    }
     dict set touched [$net getName] $net
   }
 }
-utl::info FLW 944 "$::env(ECO_NAME): [dict size $neighbours] cells beside the changed ones add [expr {[dict size $touched] - $changed_count}] nets ($clock_kept clock nets kept)"
+utl::info FLW 944 "$::env(ECO_NAME): [dict size $neighbours] cells beside the changed ones add [expr {[dict size $touched] - $changed_count}] nets ($clock_kept clock nets and $long_kept nets longer than $::env(ECO_NEIGHBOUR_NET_UM) um kept)"
 
 # wires of the nets on pins where an earlier try of this round stopped
 # The router can stop on a pin of an untouched net that it rips up near a changed one
