@@ -87,7 +87,7 @@ top-finish:
 	$(ORFS_TOP) finish
 
 TOP_VIEW_SOURCE ?= 6_final
-TOP_VIEW_VARIANT ?= eco4
+TOP_VIEW_VARIANT ?= eco5
 top-views:
 	for corner in slow fast typ; do \
 	  $(ORFS_TOP) FLOW_VARIANT=$(TOP_VIEW_VARIANT) run RUN_SCRIPT=flow/scripts/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
@@ -135,8 +135,8 @@ top-corner-repair:
 # Slew and setup repair on the routed top with its extracted parasitics, routing only
 # the changed nets, in rounds, each from the layout and extraction of the one before:
 # "eco" from the flow's layout (no slew margin, 5 ps setup margin), "eco2" (5% slew
-# margin), "eco3" (5% slew margin, 10 ps setup margin), "eco4" (10% slew margin, 10 ps
-# setup margin), each with the final report, and GDS of the last. A round is redone only when the content of its inputs (the layout
+# margin), "eco3" (5% slew margin, 10 ps setup margin), "eco4" and "eco5" (10% slew
+# margin, 10 ps setup margin), each with the final report, and GDS of the last. A round is redone only when the content of its inputs (the layout
 # and extraction it starts from, the scripts, configuration, constraints and the
 # round's settings) changes: inputs.sha256 in its results folder.
 # A round whose detailed route stops on a pin without an access point (DRT-1231) is run
@@ -144,7 +144,7 @@ top-corner-repair:
 TOP_RESULTS_ROOT = build/fec_top/results/asap7/fec_top
 TOP_ECO_LOGS = build/fec_top/logs/asap7/fec_top/base
 # name,slew margin (%),setup margin (ps),source
-TOP_ECO_ROUNDS ?= eco,0,5,base eco2,5,5,eco eco3,5,10,eco2 eco4,10,10,eco3
+TOP_ECO_ROUNDS ?= eco,0,5,base eco2,5,5,eco eco3,5,10,eco2 eco4,10,10,eco3 eco5,10,10,eco4
 TOP_ECO_LAST = $(firstword $(subst $(comma), ,$(lastword $(TOP_ECO_ROUNDS))))
 comma := ,
 TOP_ECO_SCRIPTS = flow/scripts/fec_top_eco.tcl flow/scripts/final_swaps.tcl flow/scripts/fec_top_final.tcl \
