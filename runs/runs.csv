@@ -24,3 +24,6 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,util_pct,cells,
 16_top_routed,2026-12-25,fec_top,6_final,-45.3,-279,4.5,0,0,9983,22.6,68620,3949de7,routed (base); sign-off 25 passed; slew 111 pins over; 18 bare scan ports; flat setup -45.6 ps SS
 16_top_eco,2026-12-25,fec_top,6_final,4.2,0,4.8,0,0,,22.6,68756,eeff435,ECO variant; flat timing all modes and corners pass (func SS setup +4.8 hold +6.2; FF hold +1.1); whole sign-off 28 passed, electrical failed (6 slew pins at SS); sign-off setup +4.2 SS hold +4.8 FF
 17_top_eco2,2026-12-25,fec_top,6_final,1.8,0,3.9,0,0,9998,,68799,367b2b9,second ECO round (variant eco2); sign-off 27 passed: electrical open (wire2641/A 337 ps at SS) and levels failed on a tile report older than 037072f; hold worst at SS (FF +5.1); flat func SS setup -0.0 ps on bus_out[344]
+18_top_eco3,2026-12-25,fec_top,6_final,4.7,0,4.5,0,0,9998,,68804,efbd559,third ECO round (variant eco3): wire2641/A buffered; sign-off 28 passed, electrical open (scan_out_12_buffer30822/A 320.5 ps at SS); flat timing passes every mode and corner (func SS setup +5.3 ps)
+18_top_eco4,2026-12-25,fec_top,6_final,5.0,0,4.5,0,0,10001,,68841,f3f34f4,fourth ECO round second try (variant eco4; long neighbour nets kept); sign-off 28 passed, electrical open (scan_out_13_buffer30823/A 330.1 ps at SS); the first try left two pins over in the flow's extraction and was not signed off
+18_top_eco5,2026-12-25,fec_top,6_final,8.4,0,5.2,0,0,10002,,68849,0daa700,fifth ECO round (variant eco5): SIGNOFF PASS fec_top (29 passed); flat timing passes every mode and corner (func SS setup +7.4 ps; FF hold +0.8 ps); own clock check fails port_skew (90.3 ps SS)

@@ -7,11 +7,12 @@
 # cells stay where they are, and only the nets whose pins changed or moved are
 # routed again.
 #
-# The stage runs this script twice (flow/flow.mk, top-eco). A net that a round
-# creates has no parasitics in that round, so its slew is judged on a bare pin: the
-# first round's port buffers stood at the pins, far from their drivers, and six pins
-# came out over the slew limit after routing (runs/16). The second round starts from
-# the first round's layout and extraction, where those nets are seen whole.
+# The stage runs this script once for each round (flow/flow.mk, TOP_ECO_ROUNDS), each
+# round from the layout and extraction of the one before. A net that a round creates
+# has no parasitics in that round, so its slew is judged on a bare pin: the first
+# round's port buffers stood at the pins, far from their drivers, and six pins came
+# out over the slew limit after routing (runs/16). The next round sees those nets
+# whole. Five rounds took the top to no pin over the limit (runs/18).
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_SOURCE_DIR)/6_final.odb

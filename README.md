@@ -9,23 +9,25 @@ levels: `fec_tile`, hardened once and placed eight times, and `fec_top`.
 
 ![fec_top routed](runs/fec_top_routed.png)
 
-The routed top after the second round of its ECO stage on the 594 x 204.66 um die (run 17): tiles in
+The routed top after the fifth round of its ECO stage on the 594 x 204.66 um die (run 18): tiles in
 two rows, SRAMs and the top's logic in the band. `runs/fec_tile_routed.png` shows the routed tile of run 13.
 
-**Status: the tile is signed off (SIGNOFF PASS, run 13); the top is not.** The top is routed to GDS
-on the signed-off tile and mended by a scripted ECO stage of two rounds. On the second round's layout
-sign-off's slack passes in every mode and at every corner, but one pin exceeds the slew limit
-(`wire2641/A`, 337 ps against 320 ps at SS), so `electrical` stays open (27 checks passed, `levels` failed only because the tile's report predated commit 037072f and passes since the tile was signed off again, run 17), and
-flat timing misses setup at SS by less than 0.05 ps on one bus output. The open items are in
-`signoff/pending` and below.
+**Status: both levels are signed off: SIGNOFF PASS fec_tile (run 13, again in run 17) and SIGNOFF
+PASS fec_top (29 checks passed, run 18).** The top is routed to GDS on the signed-off tile and mended
+by a scripted ECO stage of five rounds; on the fifth round's layout sign-off passes in every mode and
+at every corner, and so does the project's flat timing across the levels. Still open: the project's
+own clock check fails across the tile ports (launch up to 90.3 ps after capture against the
+specification's 30 ps, where sign-off's port skew reads 28.7 ps), the cell counts are over the
+requirements' estimates, and `make signoff` has not yet run to the end from a clean checkout. The
+open items are in `signoff/pending` and below.
 
 The RTL is frozen at commit ea90bc9; a later change to `rtl/` needs a reason from a report, a review
 finding or a failing test. One change since: 037072f, because the four-state simulation could not
 compile the codeword buffer's read select from ea90bc9 on (same function; the layouts were
 synthesized from ea90bc9, and sign-off's equiv and rtl checks pass them against 037072f). Every figure names its run: the records are in `runs/`, the table of runs is
-`runs/runs.csv`, and the sign-off figures of the tile are in `runs/signoff.csv`. The runs of this status
-were made on the trees of commits 8079b42 to 367b2b9 (runs 13 to 17; the later commits are text,
-CI and the pending list); the earlier records name their own.
+`runs/runs.csv`, and the sign-off figures of both levels are in `runs/signoff.csv` (the top's written
+by the passing run of run 18). The runs of this status were made on the trees of commits 8079b42 to
+0daa700 (runs 13 to 18; the later commits are text and comments); the earlier records name their own.
 
 ## Targets and results
 
@@ -36,20 +38,20 @@ CI and the pending list); the earlier records name their own.
 | Results bit-exact against the model | all runs | 11 of 11 bench runs; gate-level on the routed tile | 13 |
 | Mutants | 85% of 30, 70% of 20 | tile 27 of 30, 17 of 20; top 29 of 30, 18 of 20; every survivor traced in run 14 | 13, 14 |
 | Coverage | 90% lines and branches | 100% lines (216 of 216) and branches (73 of 73) | 13 |
-| Core clock, setup at SS | 889 ps, slack >= 0 | tile +18.6 ps; top +1.8 ps (sign-off, second ECO round; +4.2 ps after the first, -45.3 ps before the ECO) | 13, 16, 17 |
-| Hold at FF | slack >= 0 | tile +5.2 ps; top +5.1 ps (sign-off, second ECO round; +3.9 ps at SS) | 13, 17 |
-| Flat timing across the levels | slack >= 0, every mode and corner | second ECO round, top with eight tile netlists: func setup misses by under 0.05 ps at SS on `bus_out[344]` (1 endpoint; +4.8 ps after the first round), hold +7.3 ps SS and +1.0 ps FF; shift hold +1.0 ps FF | 16, 17 |
+| Core clock, setup at SS | 889 ps, slack >= 0 | tile +18.6 ps; top +8.4 ps (sign-off, fifth ECO round; -45.3 ps before the ECO) | 13, 16, 18 |
+| Hold at FF | slack >= 0 | tile +5.2 ps; top +5.2 ps (sign-off, fifth ECO round; +7.6 ps at SS) | 13, 18 |
+| Flat timing across the levels | slack >= 0, every mode and corner | fifth ECO round, top with eight tile netlists: func setup +7.4 ps SS, +96.4 ps FF; hold +6.2 ps SS, +0.8 ps FF; shift setup +360.3 ps SS, hold +0.8 ps FF | 18 |
 | Tile utilization | 58% | 58.5% routed | 13 |
 | Channels between tiles | at most 12 um | 8.1 um | 13 (layout check) |
-| SLVT share | at most 35% per level | tile 27.8%; top 5.5% | 13, 17 |
-| Slice registers | within 1.5 um of their sites | tile 911 and top 1,466 at 0.000 um | 13, 17 |
-| Static IR drop | 3% (tile 1%, top 2%) | tile 0.38% (of its 1%); top 1.78% (of its 2%) | 13, 17 |
-| Clock trees | (sign-off's clock and port rules) | tile: latency 198 ps at SS, skew 36 ps, port skew 21.6 ps, slew 29 ps; top: latency 444 ps at SS, port skew 28.9 ps, slew 52 ps (sign-off); the own check across the tile ports fails, with launch up to 90.1 ps after capture against the specification's 30 ps | 13, 17 |
+| SLVT share | at most 35% per level | tile 27.8%; top 5.5% | 13, 18 |
+| Slice registers | within 1.5 um of their sites | tile 911 and top 1,466 at 0.000 um | 13, 18 |
+| Static IR drop | 3% (tile 1%, top 2%) | tile 0.38% (of its 1%); top 1.79% (of its 2%) | 13, 18 |
+| Clock trees | (sign-off's clock and port rules) | tile: latency 198 ps at SS, skew 36 ps, port skew 21.6 ps, slew 29 ps; top: latency 445 ps at SS, skew 53.6 ps, port skew 28.7 ps, slew 56 ps (sign-off); the own check across the tile ports fails, with launch up to 90.3 ps after capture against the specification's 30 ps | 13, 18 |
 | Tile cells | about 26,000 | 33,880 at synthesis, 34,984 routed | 13 |
-| Top cells of its own | about 18,000 (size limit 54,000) | 52,705 logic cells at synthesis (flat, sign-off size passes), 68,799 placed on the second ECO round's layout | 12, 17 |
+| Top cells of its own | about 18,000 (size limit 54,000) | 52,705 logic cells at synthesis (flat, sign-off size passes), 68,849 placed on the fifth ECO round's layout | 12, 18 |
 | Die | about 3:1 | 594 x 204.66 um (2.90:1); tile 132.084 x 66.96 um | spec, Floorplan |
-| Power (workload, TT) | - | tile 13.0 mW; top 199.4 mW with its eight tiles | 13, 17 |
-| DRC, LVS, routing | clean | tile and top (second ECO round): sign-off drc, lvs and routing pass, 0 router markers | 13, 17 |
+| Power (workload, TT) | - | tile 13.0 mW; top 199.3 mW with its eight tiles | 13, 18 |
+| DRC, LVS, routing | clean | tile and top (fifth ECO round): sign-off drc, lvs and routing pass, 0 router markers | 13, 18 |
 
 ## Closed and open
 
@@ -61,39 +63,38 @@ Closed:
 - `fec_tile` from RTL to GDS and its views (abstract, Liberty per corner, netlist, parasitics):
   SIGNOFF PASS with every check (run 13; again after 037072f, run 17), and the project's own checks on its layout: layout and scan
   targets, scan shift through both chains, flat timing of the tile alone in both modes at both corners.
+- `fec_top` on eight copies of the tile and six SRAMs, from RTL to GDS and the same views, mended by
+  the scripted ECO stage (`make top-eco`, five rounds): SIGNOFF PASS with 29 checks passed (run 18);
+  on that layout the own checks pass but the clock check's port skew (below): flat timing across the
+  levels in both modes at both corners, layout and scan targets, scan shift through all 17 chains.
 - The project's own checks, each with a fault demonstration: layout and scan targets (utilization,
   channels, SLVT share, slice sites, pins, keep-outs, chains), scan shift simulation of every chain,
   flat timing across the hierarchy in `sta`, clock insertion, skew and slew, and the four-state
   simulation (`doc/spec.rst`, Own checks).
 - `make signoff` (both levels to GDS, the sign-off command on each, the own checks, the hand-off
   views) and `make handoff`.
-- CI (`.ci/run`, `make test`) passes in a fresh clone of 6ee1816 in 23.5 minutes with an empty HOME, beside
-  a sign-off run (20.2 minutes for 3949de7 beside a routing run), and passed on the landing of
-  2d2624f..21451ff in 1,280 s (21.3 minutes) by the landing check's own timing; the aim is 20 minutes.
-  It now also runs the four-state simulation (about 45 s more).
+- CI (`.ci/run`, `make test`, with the four-state simulation) passes in a fresh clone of c05d156 with
+  an empty HOME in 1,186 s (19.8 minutes, beside a routing run's final report; run 18), within the
+  20-minute aim; earlier: 23.5 minutes for 6ee1816 beside a sign-off run, and 1,280 s on the landing of
+  2d2624f..21451ff by the landing check's own timing.
 
 Open (each with its figure in `signoff/pending`):
-- `fec_top` is not signed off: on the second ECO round's layout one pin exceeds the 320 ps slew limit
-  (`wire2641/A`, 337 ps at SS, 324 ps at TT), which that round's `repair_design` left as it was; a
-  third round has not been run (`fec_top:electrical`). The other checks of the whole run pass, apart
-  from `levels`, which failed only because the tile's sign-off report was older than the RTL change of
-  037072f; the tile was signed off again after it (run 17). The top's figures in `runs/signoff.csv`
-  were written by that run (`--record`), which is not signed off.
-- Flat timing of that layout misses setup at SS by less than 0.05 ps on one bus output
-  (`bus_out[344]`), where sign-off passes (`flat_timing`).
-- The own clock check fails across the tile ports: 1,103 of 3,200 register pairs launch more than the
-  specification's 30 ps after their capture (90.1 ps at SS, 56.5 ps at FF). A delay on each tile's
-  clock pin cannot close it (empty ranges for tiles 2 and 3 at SS, and tile 0 needs opposite delays at
-  SS and FF, run 17); the top's tree has to follow the tiles' insertion at both corners
-  (`clock_port_skew`).
+- The own clock check fails across the tile ports on the signed-off top: 1,107 of 3,200 register
+  pairs launch more than the specification's 30 ps after their capture (90.3 ps at SS, 56.7 ps at FF,
+  run 18). A delay on each tile's clock pin cannot close it (empty ranges for tiles 2 and 3 at SS, and
+  tile 0 needs opposite delays at SS and FF); the top's tree has to follow the tiles' insertion at
+  both corners, which means a new tree and a new route of the top (`clock_port_skew`).
 - The pass-through stage registers are clocked up to 69 ps before the mean arrival that the bus port
   delays count from, which the ECO's repeaters now absorb; the tree has not been balanced for them.
 - Cell counts over the requirements' estimates, and the locked planned sizes, which are twice the
   requirements' estimates (`lock_planned_cells`).
-- `make signoff` has not completed from a clean checkout: in a fresh clone it built the tile (the same
-  database as the work folder's, byte for byte), signed it off, and routed the top, and was stopped in
-  the top's first ECO round for memory (run 17); the top's ECO stage, sign-off and own checks ran in
-  this work folder only.
+- `make signoff` has not completed from a clean checkout. In a fresh clone it built the tile (the same
+  database as the work folder's, byte for byte) and signed it off (run 17); brought forward, it
+  resynthesized the top from the RTL of 037072f (the work folder's top was synthesized from ea90bc9),
+  placed it, built its tree and was in detailed routing when it was stopped (run 18). The top's ECO
+  stage, sign-off and own checks ran in this work folder only, and the signed-off top is the fifth of
+  a chain of ECO rounds made by successive versions of the ECO script; a rebuild runs all five rounds
+  with the present one and may need a round more or less.
 
 ## Tools
 
@@ -107,7 +108,7 @@ Verilator 5, Icarus Verilog 12 or later, KLayout and Python 3.11 with pytest. `.
 |---|---|
 | `make test` | What CI runs: model tests; lock, design, bench, coverage and mutants at the top; the tile's bench; the tile flow through global placement; the top's synthesis; `signoff run --early` on both levels; the floorplan and scan check with its fault demonstration; the four-state simulation |
 | `make signoff` | Both levels from RTL to GDS (`make layout`), the sign-off command on each level, the own checks (`make own-checks`) and the hand-off views (`make handoff`, under `build/handoff`) |
-| `make tile-place`, `make top-place`, `make top-eco` | The flow per level and stage (see `flow/flow.mk`); `top-eco` is the scripted ECO stage of the routed top, in two rounds, redone only when its inputs' content changes |
+| `make tile-place`, `make top-place`, `make top-eco` | The flow per level and stage (see `flow/flow.mk`); `top-eco` is the scripted ECO stage of the routed top, in five rounds (`TOP_ECO_ROUNDS`), each redone only when its inputs' content changes |
 | `make check-floorplan LEVEL=...` | The layout, floorplan and scan target check on a database |
 | `make scan-shift LEVEL=...`, `make flat-timing`, `make clock-check` | Scan shift through every chain, flat timing across the levels, clock trees; each has a `-fault` target |
 | `make xcheck` | The four-state simulation: no control output unknown after reset |
