@@ -165,8 +165,11 @@ Own checks on the fifth round's layout
 * Views of ``eco5`` (Liberty for each corner in a session of its own, abstract) and ``make handoff``
   (GDS, LEF, Liberty, netlist, SPEF, SDC of both levels).
 
-The fault demonstrations of these checks were not run again on ``eco5``; they are unchanged since
-run 17. The tile was not touched: its sign-off (run 17) and own checks stand.
+Fault demonstrations on ``eco5`` as the clean input: ``flat-timing-fault`` (setup passes on the clean
+input and fails on the faulty one) and ``clock-check-fault`` (arrival), and ``check-floorplan-fault``
+for ``fec_top`` (orientation, slvt_share, slice_sites), each fails its faulty copy. The scan shift's
+fault demonstration (tile) was not run again. The tile was not touched: its sign-off (run 17) and
+own checks stand.
 
 The final layout is the fifth of a chain of rounds made by successive versions of the ECO script
 (rounds one and two by those of runs 16 and 17, three by efbd559, four and five by f3f34f4). A
