@@ -163,20 +163,26 @@ top-eco:
 	  $(MAKE) --no-print-directory top-eco-round ECO_ROUND=$$1 ECO_SLEW=$$2 ECO_SETUP=$$3 ECO_FROM=$$4 ECO_GDS=$$gds || exit 1; \
 	done
 
-# one round: ECO_ROUND, ECO_SLEW, ECO_SETUP, ECO_FROM, ECO_GDS (1 on the last round)
+# one round: ECO_ROUND, ECO_SLEW, ECO_SETUP, ECO_FROM, ECO_GDS (1 on the last round);
+# a round of another kind names its script, its corners, its own settings and the
+# files that its stamp covers besides the usual ones
+ECO_SCRIPT ?= flow/scripts/fec_top_eco.tcl
+ECO_CORNERS ?= slow
+ECO_EXTRA ?=
+ECO_EXTRA_FILES ?=
 top-eco-round:
 	source=$(TOP_RESULTS_ROOT)/$(ECO_FROM); target=$(TOP_RESULTS_ROOT)/$(ECO_ROUND); \
 	pins=$(TOP_ECO_LOGS)/$(ECO_ROUND).pins; \
-	sum=$$( { cat $$source/6_final.odb $$source/6_final.spef $$source/6_1_fill.sdc $(TOP_ECO_SCRIPTS) && \
-	  echo "$(ECO_ROUND) $(ECO_SLEW) $(ECO_SETUP) $(ECO_FROM) $(ECO_GDS) $(TOP_ECO_SETTINGS)"; } | sha256sum | cut -d' ' -f1 ) || exit 1; \
+	sum=$$( { cat $$source/6_final.odb $$source/6_final.spef $$source/6_1_fill.sdc $(TOP_ECO_SCRIPTS) $(ECO_EXTRA_FILES) && \
+	  echo "$(ECO_ROUND) $(ECO_SLEW) $(ECO_SETUP) $(ECO_FROM) $(ECO_GDS) $(TOP_ECO_SETTINGS)$(if $(ECO_EXTRA), $(ECO_EXTRA))"; } | sha256sum | cut -d' ' -f1 ) || exit 1; \
 	done_file=$$target/6_final.$$( [ $(ECO_GDS) = 1 ] && echo gds || echo spef ); \
 	if [ -s $$done_file ] && [ "$$sum" = "$$(cat $$target/inputs.sha256 2>/dev/null)" ]; then \
 	  echo "top-eco: round $(ECO_ROUND): inputs unchanged since $$target was made"; exit 0; fi; \
 	rm -f $$target/inputs.sha256 $$pins; \
 	for try in 1 2 3; do \
-	  $(ORFS_TOP) run RUN_SCRIPT=flow/scripts/fec_top_eco.tcl RUN_LOG_NAME_STEM=$(ECO_ROUND) CORNERS=slow \
+	  $(ORFS_TOP) run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=$(ECO_ROUND) CORNERS="$(ECO_CORNERS)" \
 	    ECO_NAME=$(ECO_ROUND) ECO_SLEW_MARGIN=$(ECO_SLEW) ECO_SETUP_MARGIN=$(ECO_SETUP) \
-	    $(TOP_ECO_SETTINGS) ECO_RETRY_PINS=$$pins \
+	    $(TOP_ECO_SETTINGS) $(ECO_EXTRA) ECO_RETRY_PINS=$$pins \
 	    ECO_SOURCE_DIR=$$source ECO_TARGET_DIR=$$target && break; \
 	  pin=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(TOP_ECO_LOGS)/$(ECO_ROUND).log | head -1); \
 	  if [ -z "$$pin" ] || [ $$try = 3 ]; then echo "top-eco: round $(ECO_ROUND) failed"; exit 1; fi; \
@@ -186,3 +192,38 @@ top-eco-round:
 	cp $$source/6_1_fill.sdc $$target/6_final.sdc; \
 	$(ORFS_TOP) FLOW_VARIANT=$(ECO_ROUND) do-6_report $$( [ $(ECO_GDS) = 1 ] && echo do-gds ) || exit 1; \
 	echo "$$sum" > $$target/inputs.sha256
+
+# Clock skew round at the tile ports (flow/scripts/fec_top_skew.tcl): the register pairs
+# through the tile ports of the source layout, flat with the tiles' netlists and
+# parasitics at each corner, a plan from them, and an ECO round that delays the tiles'
+# clock pins and the top registers that capture from the tiles, with hold repair at
+# the fast corner. Not in TOP_ECO_ROUNDS: run as make top-skew-round SKEW_FROM=... .
+SKEW_ROUND ?= skew
+SKEW_FROM ?= $(TOP_VIEW_VARIANT)
+SKEW_SLEW ?= 10
+SKEW_SETUP ?= 10
+SKEW_GDS ?= 1
+TOP_SKEW_SETTINGS = ECO_SKEW_MARGIN=5 ECO_SKEW_MAX_STAGES=8 ECO_SKEW_TILE_BUFFER=BUFx6f_ASAP7_75t_R \
+  ECO_SKEW_REG_BUFFER=BUFx2_ASAP7_75t_R ECO_HOLD_MARGIN=5
+TOP_SKEW_SCRIPTS = flow/scripts/fec_top_skew_round.tcl flow/scripts/fec_top_skew.tcl flow/scripts/port_pairs.tcl \
+  flow/scripts/port_skew_plan.py signoff/scripts/flat_timing.tcl
+
+.PHONY: top-skew-plan top-skew-round
+top-skew-plan:
+	source=$(TOP_RESULTS_ROOT)/$(SKEW_FROM); plan=$(TOP_RESULTS_ROOT)/$(SKEW_FROM).skew_plan; mkdir -p $$plan; \
+	for corner in slow fast; do \
+	  LEVEL=fec_top SIGNOFF_MODE=func CORNER=$$corner SDC=constraints/fec_top.sdc \
+	    TILE_NETLIST=$(TILE_RESULTS)/6_final.v TILE_SPEF=$(TILE_RESULTS)/6_final.spef \
+	    TOP_NETLIST=$$source/6_final.v TOP_SPEF=$$source/6_final.spef \
+	    TILE_COPIES="$(foreach copy,0 1 2 3 4 5 6 7,g_tile[$(copy)].u_tile)" PAIRS_OUT=$$plan/pairs.$$corner.tsv \
+	    sta -no_splash -exit -threads 2 flow/scripts/port_pairs.tcl > $$plan/pairs.$$corner.log 2>&1 & \
+	done; \
+	status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
+	tail -n 1 $$plan/pairs.slow.log $$plan/pairs.fast.log; [ $$status = 0 ] || exit 1; \
+	$(PYTHON) flow/scripts/port_skew_plan.py $$plan/pairs.slow.tsv $$plan/pairs.fast.tsv $$plan/plan.tsv
+
+top-skew-round: top-skew-plan
+	$(MAKE) --no-print-directory top-eco-round ECO_ROUND=$(SKEW_ROUND) ECO_SLEW=$(SKEW_SLEW) ECO_SETUP=$(SKEW_SETUP) \
+	  ECO_FROM=$(SKEW_FROM) ECO_GDS=$(SKEW_GDS) ECO_SCRIPT=flow/scripts/fec_top_skew_round.tcl ECO_CORNERS="slow fast" \
+	  ECO_EXTRA="$(TOP_SKEW_SETTINGS) ECO_SKEW_PLAN=$(TOP_RESULTS_ROOT)/$(SKEW_FROM).skew_plan/plan.tsv" \
+	  ECO_EXTRA_FILES="$(TOP_SKEW_SCRIPTS) $(TOP_RESULTS_ROOT)/$(SKEW_FROM).skew_plan/plan.tsv"
