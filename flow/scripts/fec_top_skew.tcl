@@ -1,8 +1,8 @@
 # fec_top clock skew at the tile ports: delay on each tile's clock pin and on the top
 # registers that capture from the tiles
 #
-# The own clock check (doc/spec.rst, Clock trees) allows a register that launches into
-# a tile port, or out of one, to be clocked at most 30 ps after the register that
+# The own clock check (the specification, Own checks) allows a register that launches
+# into a tile port, or out of one, to be clocked at most 30 ps after the register that
 # captures. On the fifth ECO round's layout 1,107 of 3,200 pairs were later than that at
 # SS (up to 90.3 ps) and 420 at FF (runs/18). Nearly all of them launch at the top into
 # a tile: the top's tree brings the clock to the eight tiles' clock pins up to 65 ps
