@@ -4,7 +4,8 @@ make signoff from a clean checkout, and a clock skew round at the tile ports
 Runs: ``make signoff FLOW_HOME=/opt/orfs/flow NUM_CORES=12 SIGNOFF_JOBS=12`` continued in the fresh
 clone of runs 17 and 18, brought to d865116; in the work folder, the top's scan shift fault
 demonstration on the fifth ECO round's netlist, and the clock skew round (``make top-skew-round``,
-commits 6eceb37 and 48be788) from the fifth round's layout, at 6 threads.
+commits 6eceb37 and 48be788) from the fifth round's layout, at 6 threads, and a second one from
+that round's layout, at 10 threads.
 
 make signoff in the fresh clone
 -------------------------------
@@ -99,8 +100,9 @@ point in one ``make signoff`` at 12 threads and 12 sign-off jobs:
     562.7 ps at SS (151.2 ps), 272.0 to 374.9 ps at FF (102.8 ps); ``port_skew`` fails, 1,673 of
     3,200 pairs more than 30 ps late at SS (up to 90.6 ps) and 580 at FF (up to 54.8 ps).
   - The clock check's failure stopped ``make own-checks`` there, before the fault demonstrations of
-    flat timing and the clock check and before the scan shift; the scan shift was then run by hand
-    (below). The fault demonstrations of flat timing and the clock check were not run in the
+    flat timing and the clock check and before the scan shift. The scan shift was then run by hand
+    there: every chain passes on the rebuilt netlists (tile 2 chains; top 17 chains, 3,974 cycles),
+    and its tile fault demonstration fails the broken chain. The fault demonstrations of flat timing and the clock check were not run in the
     clone (they were run on the work folder's ``eco5`` in run 18).
   - ``make handoff`` in the clone: the views of both levels built.
 
@@ -161,9 +163,30 @@ Own checks on ``skew6``:
 * Sign-off was not run on ``skew6``; the flow's own final report reads -2,030.6 ps setup in its
   two-corner session, the same kind of figure as the -1,178.9 ps noted in run 16, not traced.
 
-A second skew round from ``skew6``'s routed figures, with its hold repair, is the next step; it was
-not run, for lack of memory beside the clean checkout's run (a top detailed route takes about 25 GB
-of the machine's 47). The round is not in ``TOP_ECO_ROUNDS``.
+Second clock skew round (``skew7``, from ``skew6``, work folder)
+-----------------------------------------------------------------
+
+``make top-skew-round SKEW_FROM=skew6 SKEW_ROUND=skew7`` (10 threads), from the routed figures of
+``skew6``: tile 3's clock pin moved 22.6 ps at SS (need 4.2) and tile 4's 49.2 ps (need 20.0), in
+the session's estimate; 56 top registers delayed; predicted worst pair 34.0 ps at SS (one register,
+``u_back.u_select.capture[86]``, that both captures from a tile and launches into one: the delay
+for the first direction costs the second) and 27.1 ps at FF. After repair (23 hold buffers) setup
++9.3 ps, hold +5.4 ps in the round's view; 915 nets routed again; detailed route 856 markers after
+the first pass, 0 at the end.
+
+Own checks on ``skew7``:
+
+* Clock check: ``port_skew`` passes at FF (0 of 3,200 pairs more than 30 ps late, worst 27.8 ps) and
+  fails at SS on one pair, 34.7 ps, from ``u_back.u_select.capture[86]`` into tile 5, as the session
+  predicted. Insertion over all registers 447.9 to 555.4 ps at SS (107.5 ps), 286.6 to 355.7 ps at
+  FF (69.1 ps); slew passes (220.0 ps largest).
+* Flat timing, func: SS setup +7.4 ps, hold +11.4 ps; FF setup +98.5 ps, hold +0.8 ps. Shift mode not
+  run.
+* Sign-off was not run on ``skew7``, nor the layout and scan check or the scan shift.
+
+The two skew rounds are not in ``TOP_ECO_ROUNDS``: the layout that stands signed off is still
+``eco5`` of the work folder. The one pair left needs the top register that works both ways to be
+split by direction, or a tile 5 clock pin delay that its other pairs allow; neither was tried.
 
 Pictures: ``runs/fec_top_rebuilt.png`` is the rebuilt top's ``eco5`` from the clean checkout, drawn by
 ``flow/scripts/fec_top_image.tcl``; ``runs/fec_top_routed.png`` stays the signed-off layout of run 18.

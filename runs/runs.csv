@@ -29,3 +29,4 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,util_pct,cells,
 18_top_eco5,2026-12-25,fec_top,6_final,8.4,0,5.2,0,0,10002,,68849,0daa700,fifth ECO round (variant eco5): SIGNOFF PASS fec_top (29 passed); flat timing passes every mode and corner (func SS setup +7.4 ps; FF hold +0.8 ps); own clock check fails port_skew (90.3 ps SS)
 19_clean_top,2026-12-26,fec_top,6_final,11.4,0,5.9,0,0,10044,,69417,d865116,make signoff from a clean checkout (NUM_CORES=12): tile SIGNOFF PASS (26 passed); rebuilt top after the five ECO rounds SIGNOFF FAIL: electrical (wire2556/A 353 ps at SS) ir (VSS 2.11%) clocks (port skew 56.1 ps at SS; tree skew 121.5 ps); slack passes
 19_skew6,2026-12-26,fec_top,6_final,2.7,0,-0.9,0,0,,,,48be788,clock skew round from eco5 (work folder; 6 threads): own port_skew 79 pairs late at SS (45.0 ps) and 24 at FF (37.5 ps) against 1107 (90.3) and 420 (56.7); flat func timing SS setup +2.7 hold +11.4; FF hold -0.9 ps on one endpoint; not signed off
+19_skew7,2026-12-26,fec_top,6_final,7.4,0,0.8,0,0,,,,48be788,second clock skew round from skew6 (work folder; 10 threads): own port_skew 1 pair late at SS (34.7 ps; u_back.u_select.capture[86] into tile 5) and none at FF (27.8 ps); flat func timing SS setup +7.4 hold +11.4; FF setup +98.5 hold +0.8; not signed off

@@ -21,8 +21,8 @@ both levels to GDS and signed off the tile again, but its top, resynthesized fro
 and taken through the same five rounds of the present ECO script, ends with SIGNOFF FAIL on three
 checks: one pin over the slew limit (353 ps against 320), IR drop 2.11% against 2%, and port skew
 56.1 ps against 44.45 ps. Also open: the project's own clock check across the tile ports (launch up to
-90.3 ps after capture on the signed-off top against the specification's 30 ps; 45.0 ps after a first
-clock skew round, not signed off), and the cell counts over the requirements' estimates. The open
+90.3 ps after capture on the signed-off top against the specification's 30 ps; one pair at 34.7 ps
+after two clock skew rounds, which are not signed off), and the cell counts over the requirements' estimates. The open
 items are in `signoff/pending` and below.
 
 The RTL is frozen at commit ea90bc9; a later change to `rtl/` needs a reason from a report, a review
@@ -51,7 +51,7 @@ round); the earlier records name their own.
 | SLVT share | at most 35% per level | tile 27.8%; top 5.5% | 13, 18 |
 | Slice registers | within 1.5 um of their sites | tile 911 and top 1,466 at 0.000 um | 13, 18 |
 | Static IR drop | 3% (tile 1%, top 2%) | tile 0.38% (of its 1%); top 1.79% (of its 2%); the top rebuilt from a clean checkout 2.11% (fails) | 13, 18, 19 |
-| Clock trees | (sign-off's clock and port rules) | tile: latency 198 ps at SS, skew 36 ps, port skew 21.6 ps, slew 29 ps; top: latency 445 ps at SS, skew 53.6 ps, port skew 28.7 ps, slew 56 ps (sign-off); the own check across the tile ports fails, with launch up to 90.3 ps after capture against the specification's 30 ps (45.0 ps after a clock skew round, not signed off); the top rebuilt from a clean checkout: port skew 56.1 ps against 44.45 ps (fails), tree skew 121.5 ps | 13, 18, 19 |
+| Clock trees | (sign-off's clock and port rules) | tile: latency 198 ps at SS, skew 36 ps, port skew 21.6 ps, slew 29 ps; top: latency 445 ps at SS, skew 53.6 ps, port skew 28.7 ps, slew 56 ps (sign-off); the own check across the tile ports fails, with launch up to 90.3 ps after capture against the specification's 30 ps (34.7 ps on one pair after two clock skew rounds, not signed off); the top rebuilt from a clean checkout: port skew 56.1 ps against 44.45 ps (fails), tree skew 121.5 ps | 13, 18, 19 |
 | Tile cells | about 26,000 | 33,880 at synthesis, 34,984 routed | 13 |
 | Top cells of its own | about 18,000 (size limit 54,000) | 52,705 logic cells at synthesis (flat, sign-off size passes), 68,849 placed on the fifth ECO round's layout | 12, 18 |
 | Die | about 3:1 | 594 x 204.66 um (2.90:1); tile 132.084 x 66.96 um | spec, Floorplan |
@@ -87,8 +87,8 @@ Closed:
 
 Open (each with its figure in `signoff/pending`):
 - The top does not rebuild to a signed-off layout from the committed files (`clean_rebuild`). `make
-  signoff` in a clean checkout of d865116 (run 19, 12 threads) rebuilt the tile byte for byte and
-  signed it off, resynthesized the top from the RTL of 037072f, routed it and ran the five ECO rounds
+  signoff` in a clean checkout of d865116 (run 19, 12 threads; its tile rebuilt byte for byte in run 17)
+  signed the tile off, resynthesized the top from the RTL of 037072f, routed it and ran the five ECO rounds
   of the present script (each routed to 0 markers; the flow's last view +8.7 ps setup, +5.9 ps hold).
   Sign-off then failed on `wire2556/A` at 353 ps at SS (slew limit 320 ps), IR drop 2.11% on VSS
   (limit 2%) and port skew 56.1 ps at SS (limit 44.45 ps, 3 of 1,001 port registers); the rebuilt
@@ -98,9 +98,11 @@ Open (each with its figure in `signoff/pending`):
   3,200 register pairs launch more than the specification's 30 ps after their capture (90.3 ps at
   SS, 56.7 ps at FF, run 18). The clock skew round (`make top-skew-round`, run 19) delays the tiles'
   clock pins and the top registers that capture from the tiles, sized in its session on placement
-  estimates; routed, it left 79 pairs at SS (45.0 ps) and 24 at FF (37.5 ps), since two of the tiles'
-  clock pins moved 16 and 37 ps less, routed, than the session's estimates. A second round from the routed result has not
-  run, nor has sign-off on that layout; it is not among the default ECO rounds.
+  estimates. Routed, a first round left 79 pairs at SS (45.0 ps) and 24 at FF (37.5 ps), since two of
+  the tiles' clock pins moved 16 and 37 ps less than estimated; a second round from that layout left
+  one pair at SS (34.7 ps, from a top register that both captures from a tile and launches into one)
+  and none at FF, with flat func timing passing (SS setup +7.4 ps, FF hold +0.8 ps). Sign-off and
+  the other own checks have not run on it, and the skew rounds are not among the default ECO rounds.
 - The pass-through stage registers are clocked up to 69 ps before the mean arrival that the bus port
   delays count from, which the ECO's repeaters now absorb; the tree has not been balanced for them.
 - Cell counts over the requirements' estimates, and the locked planned sizes, which are twice the
