@@ -87,7 +87,7 @@ top-finish:
 	$(ORFS_TOP) finish
 
 TOP_VIEW_SOURCE ?= 6_final
-TOP_VIEW_VARIANT ?= eco5
+TOP_VIEW_VARIANT ?= eco7
 top-views:
 	for corner in slow fast typ; do \
 	  $(ORFS_TOP) FLOW_VARIANT=$(TOP_VIEW_VARIANT) run RUN_SCRIPT=flow/scripts/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
@@ -136,15 +136,20 @@ top-corner-repair:
 # the changed nets, in rounds, each from the layout and extraction of the one before:
 # "eco" from the flow's layout (no slew margin, 5 ps setup margin), "eco2" (5% slew
 # margin), "eco3" (5% slew margin, 10 ps setup margin), "eco4" and "eco5" (10% slew
-# margin, 10 ps setup margin), each with the final report, and GDS of the last. A round is redone only when the content of its inputs (the layout
-# and extraction it starts from, the scripts, configuration, constraints and the
-# round's settings) changes: inputs.sha256 in its results folder.
+# margin, 10 ps setup margin), "eco6" (a clock skew round at the tile ports) and "eco7"
+# (the closing round), each with the final report, and GDS of the last. A round is
+# redone only when the content of its inputs (the layout and extraction it starts
+# from, the scripts, configuration, constraints and the round's settings) changes:
+# inputs.sha256 in its results folder.
 # A round whose detailed route stops on a pin without an access point (DRT-1231) is run
 # again with that pin's net routed too, at most three times.
 TOP_RESULTS_ROOT = build/fec_top/results/asap7/fec_top
 TOP_ECO_LOGS = build/fec_top/logs/asap7/fec_top/base
-# name,slew margin (%),setup margin (ps),source
-TOP_ECO_ROUNDS ?= eco,0,5,base eco2,5,5,eco eco3,5,10,eco2 eco4,10,10,eco3 eco5,10,10,eco4
+# name,slew margin (%),setup margin (ps),source[,kind]: kind "skew" is the clock skew
+# round at the tile ports (make top-skew-round), "close" the closing round (make
+# top-close-round); without a kind, the usual round
+TOP_ECO_ROUNDS ?= eco,0,5,base eco2,5,5,eco eco3,5,10,eco2 eco4,10,10,eco3 eco5,10,10,eco4 \
+  eco6,10,10,eco5,skew eco7,10,10,eco6,close
 TOP_ECO_LAST = $(firstword $(subst $(comma), ,$(lastword $(TOP_ECO_ROUNDS))))
 comma := ,
 TOP_ECO_SCRIPTS = flow/scripts/fec_top_eco.tcl flow/scripts/final_swaps.tcl flow/scripts/fec_top_final.tcl \
@@ -160,7 +165,12 @@ top-eco:
 	for round in $(TOP_ECO_ROUNDS); do \
 	  set -- $${round//,/ }; \
 	  gds=$$( [ $$1 = $(TOP_ECO_LAST) ] && echo 1 || echo 0 ); \
-	  $(MAKE) --no-print-directory top-eco-round ECO_ROUND=$$1 ECO_SLEW=$$2 ECO_SETUP=$$3 ECO_FROM=$$4 ECO_GDS=$$gds || exit 1; \
+	  case "$$5" in \
+	    "") $(MAKE) --no-print-directory top-eco-round ECO_ROUND=$$1 ECO_SLEW=$$2 ECO_SETUP=$$3 ECO_FROM=$$4 ECO_GDS=$$gds || exit 1 ;; \
+	    skew) $(MAKE) --no-print-directory top-skew-round SKEW_ROUND=$$1 SKEW_SLEW=$$2 SKEW_SETUP=$$3 SKEW_FROM=$$4 SKEW_GDS=$$gds || exit 1 ;; \
+	    close) $(MAKE) --no-print-directory top-close-round CLOSE_ROUND=$$1 CLOSE_SLEW=$$2 CLOSE_SETUP=$$3 CLOSE_FROM=$$4 CLOSE_GDS=$$gds || exit 1 ;; \
+	    *) echo "top-eco: round $$1 of unknown kind $$5"; exit 1 ;; \
+	  esac; \
 	done
 
 # one round: ECO_ROUND, ECO_SLEW, ECO_SETUP, ECO_FROM, ECO_GDS (1 on the last round);
@@ -197,7 +207,9 @@ top-eco-round:
 # through the tile ports of the source layout, flat with the tiles' netlists and
 # parasitics at each corner, a plan from them, and an ECO round that delays the tiles'
 # clock pins and the top registers that capture from the tiles, with hold repair at
-# the fast corner. Not in TOP_ECO_ROUNDS: run as make top-skew-round SKEW_FROM=... .
+# the fast corner. In TOP_ECO_ROUNDS as kind "skew"; alone, make top-skew-round
+# SKEW_FROM=... SKEW_ROUND=... . The plan is made again only when the content of its
+# inputs changes (inputs.sha256 in the plan's folder).
 SKEW_ROUND ?= skew
 SKEW_FROM ?= $(TOP_VIEW_VARIANT)
 SKEW_SLEW ?= 10
@@ -209,8 +221,14 @@ TOP_SKEW_SCRIPTS = flow/scripts/fec_top_skew_round.tcl flow/scripts/fec_top_skew
   flow/scripts/port_skew_plan.py signoff/scripts/flat_timing.tcl
 
 .PHONY: top-skew-plan top-skew-round
+SKEW_PLAN_FILES = $(TILE_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.spef constraints/fec_top.sdc \
+  flow/scripts/port_pairs.tcl flow/scripts/port_skew_plan.py signoff/scripts/flat_timing.tcl
 top-skew-plan:
 	source=$(TOP_RESULTS_ROOT)/$(SKEW_FROM); plan=$(TOP_RESULTS_ROOT)/$(SKEW_FROM).skew_plan; mkdir -p $$plan; \
+	sum=$$(cat $$source/6_final.v $$source/6_final.spef $(SKEW_PLAN_FILES) | sha256sum | cut -d' ' -f1) || exit 1; \
+	if [ -s $$plan/plan.tsv ] && [ "$$sum" = "$$(cat $$plan/inputs.sha256 2>/dev/null)" ]; then \
+	  echo "top-skew-plan: inputs unchanged since $$plan was made"; exit 0; fi; \
+	rm -f $$plan/inputs.sha256; \
 	for corner in slow fast; do \
 	  LEVEL=fec_top SIGNOFF_MODE=func CORNER=$$corner SDC=constraints/fec_top.sdc \
 	    TILE_NETLIST=$(TILE_RESULTS)/6_final.v TILE_SPEF=$(TILE_RESULTS)/6_final.spef \
@@ -220,10 +238,38 @@ top-skew-plan:
 	done; \
 	status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
 	tail -n 1 $$plan/pairs.slow.log $$plan/pairs.fast.log; [ $$status = 0 ] || exit 1; \
-	$(PYTHON) flow/scripts/port_skew_plan.py $$plan/pairs.slow.tsv $$plan/pairs.fast.tsv $$plan/plan.tsv
+	$(PYTHON) flow/scripts/port_skew_plan.py $$plan/pairs.slow.tsv $$plan/pairs.fast.tsv $$plan/plan.tsv || exit 1; \
+	echo "$$sum" > $$plan/inputs.sha256
 
 top-skew-round: top-skew-plan
 	$(MAKE) --no-print-directory top-eco-round ECO_ROUND=$(SKEW_ROUND) ECO_SLEW=$(SKEW_SLEW) ECO_SETUP=$(SKEW_SETUP) \
 	  ECO_FROM=$(SKEW_FROM) ECO_GDS=$(SKEW_GDS) ECO_SCRIPT=flow/scripts/fec_top_skew_round.tcl ECO_CORNERS="slow fast" \
 	  ECO_EXTRA="$(TOP_SKEW_SETTINGS) ECO_SKEW_PLAN=$(TOP_RESULTS_ROOT)/$(SKEW_FROM).skew_plan/plan.tsv" \
 	  ECO_EXTRA_FILES="$(TOP_SKEW_SCRIPTS) $(TOP_RESULTS_ROOT)/$(SKEW_FROM).skew_plan/plan.tsv"
+
+# Closing round (flow/scripts/fec_top_close.tcl): the clock skew round's step, held to
+# the sign-off window of the registers on the top's port paths (ECO_PORT_WINDOW_PCT of
+# the period of ECO_PORT_CLOCK about their mean arrival, less ECO_PORT_MARGIN ps; the
+# ports in ECO_PORT_HELD are held by case analysis in the function mode and left out),
+# a delay for each port register left early, the large clock buffers (masters named
+# from the prefixes in ECO_IR_CELLS) of row segments shorter than ECO_IR_SEGMENT_UM
+# moved onto their supply straps (a free slot in ECO_IR_ROWS rows either side), and
+# for each slew pin whose net's middle lies over a tile a buffer, or where only a tile
+# lies between the net's ends, its driver swapped for the size ECO_FAR_DRIVER. In
+# TOP_ECO_ROUNDS as kind "close".
+CLOSE_ROUND ?= close
+CLOSE_FROM ?= $(TOP_VIEW_VARIANT)
+CLOSE_SLEW ?= 10
+CLOSE_SETUP ?= 10
+CLOSE_GDS ?= 1
+TOP_CLOSE_SETTINGS = ECO_PORT_CLOCK=clk ECO_PORT_HELD=scan_en,test_mode ECO_PORT_WINDOW_PCT=5 ECO_PORT_MARGIN=10 ECO_IR_SEGMENT_UM=12 ECO_IR_ROWS=4 \
+  ECO_IR_CELLS=BUFx12,BUFx16,BUFx24 ECO_FAR_DRIVER=BUFx24
+TOP_CLOSE_SCRIPTS = flow/scripts/fec_top_close_round.tcl flow/scripts/fec_top_close.tcl
+
+.PHONY: top-close-round
+top-close-round:
+	$(MAKE) --no-print-directory top-skew-plan SKEW_FROM=$(CLOSE_FROM)
+	$(MAKE) --no-print-directory top-eco-round ECO_ROUND=$(CLOSE_ROUND) ECO_SLEW=$(CLOSE_SLEW) ECO_SETUP=$(CLOSE_SETUP) \
+	  ECO_FROM=$(CLOSE_FROM) ECO_GDS=$(CLOSE_GDS) ECO_SCRIPT=flow/scripts/fec_top_close_round.tcl ECO_CORNERS="slow fast" \
+	  ECO_EXTRA="$(TOP_SKEW_SETTINGS) $(TOP_CLOSE_SETTINGS) ECO_SKEW_PLAN=$(TOP_RESULTS_ROOT)/$(CLOSE_FROM).skew_plan/plan.tsv" \
+	  ECO_EXTRA_FILES="$(TOP_CLOSE_SCRIPTS) $(TOP_SKEW_SCRIPTS) $(TOP_RESULTS_ROOT)/$(CLOSE_FROM).skew_plan/plan.tsv"
