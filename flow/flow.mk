@@ -151,6 +151,9 @@ TOP_ECO_LOGS = build/fec_top/logs/asap7/fec_top/base
 TOP_ECO_ROUNDS ?= eco,0,5,base eco2,5,5,eco eco3,5,10,eco2 eco4,10,10,eco3 eco5,10,10,eco4 \
   eco6,10,10,eco5,skew eco7,10,10,eco6,close
 TOP_ECO_LAST = $(firstword $(subst $(comma), ,$(lastword $(TOP_ECO_ROUNDS))))
+# rounds that write a GDS: the last, and eco5, the last of the usual rounds, which was
+# the final layout before the skew and closing rounds (its stamp counts the GDS)
+TOP_ECO_GDS ?= eco5 $(TOP_ECO_LAST)
 comma := ,
 TOP_ECO_SCRIPTS = flow/scripts/fec_top_eco.tcl flow/scripts/final_swaps.tcl flow/scripts/fec_top_final.tcl \
   flow/fec_top/config.mk constraints/fec_top.sdc
@@ -164,7 +167,7 @@ TOP_ECO_SETTINGS = ECO_SPLIT_BUFFER=BUFx6f_ASAP7_75t_R ECO_SLEW_LIMIT=320 ECO_SP
 top-eco:
 	for round in $(TOP_ECO_ROUNDS); do \
 	  set -- $${round//,/ }; \
-	  gds=$$( [ $$1 = $(TOP_ECO_LAST) ] && echo 1 || echo 0 ); \
+	  gds=$$( case " $(TOP_ECO_GDS) " in *" $$1 "*) echo 1 ;; *) echo 0 ;; esac ); \
 	  case "$$5" in \
 	    "") $(MAKE) --no-print-directory top-eco-round ECO_ROUND=$$1 ECO_SLEW=$$2 ECO_SETUP=$$3 ECO_FROM=$$4 ECO_GDS=$$gds || exit 1 ;; \
 	    skew) $(MAKE) --no-print-directory top-skew-round SKEW_ROUND=$$1 SKEW_SLEW=$$2 SKEW_SETUP=$$3 SKEW_FROM=$$4 SKEW_GDS=$$gds || exit 1 ;; \
