@@ -10,7 +10,7 @@ LEVELS := fec_tile fec_top
 TILE_RESULTS := build/fec_tile/results/asap7/fec_tile/base
 TOP_RESULTS := build/fec_top/results/asap7/fec_top/base
 # the top's final layout, after the scripted ECO stage's last round
-TOP_FINAL := build/fec_top/results/asap7/fec_top/eco7
+TOP_FINAL := build/fec_top/results/asap7/fec_top/eco8
 
 .PHONY: all test model-test cases function function-top function-tile \
         ci-flow early-tile early-top floorplan-checks signoff clean \

@@ -87,7 +87,7 @@ top-finish:
 	$(ORFS_TOP) finish
 
 TOP_VIEW_SOURCE ?= 6_final
-TOP_VIEW_VARIANT ?= eco7
+TOP_VIEW_VARIANT ?= eco8
 top-views:
 	for corner in slow fast typ; do \
 	  $(ORFS_TOP) FLOW_VARIANT=$(TOP_VIEW_VARIANT) run RUN_SCRIPT=flow/scripts/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
@@ -136,8 +136,9 @@ top-corner-repair:
 # the changed nets, in rounds, each from the layout and extraction of the one before:
 # "eco" from the flow's layout (no slew margin, 5 ps setup margin), "eco2" (5% slew
 # margin), "eco3" (5% slew margin, 10 ps setup margin), "eco4" and "eco5" (10% slew
-# margin, 10 ps setup margin), "eco6" (a clock skew round at the tile ports) and "eco7"
-# (the closing round), each with the final report, and GDS of the last. A round is
+# margin, 10 ps setup margin), "eco6" (a clock skew round at the tile ports), "eco7"
+# (the closing round) and "eco8" (the hold round), each with the final report, and GDS
+# of the last (and of eco5 and eco7, below). A round is
 # redone only when the content of its inputs (the layout and extraction it starts
 # from, the scripts, configuration, constraints and the round's settings) changes:
 # inputs.sha256 in its results folder.
@@ -147,13 +148,15 @@ TOP_RESULTS_ROOT = build/fec_top/results/asap7/fec_top
 TOP_ECO_LOGS = build/fec_top/logs/asap7/fec_top/base
 # name,slew margin (%),setup margin (ps),source[,kind]: kind "skew" is the clock skew
 # round at the tile ports (make top-skew-round), "close" the closing round (make
-# top-close-round); without a kind, the usual round
+# top-close-round), "hold" the hold round (make top-hold-round); without a kind, the
+# usual round
 TOP_ECO_ROUNDS ?= eco,0,5,base eco2,5,5,eco eco3,5,10,eco2 eco4,10,10,eco3 eco5,10,10,eco4 \
-  eco6,10,10,eco5,skew eco7,10,10,eco6,close
+  eco6,10,10,eco5,skew eco7,10,10,eco6,close eco8,10,10,eco7,hold
 TOP_ECO_LAST = $(firstword $(subst $(comma), ,$(lastword $(TOP_ECO_ROUNDS))))
-# rounds that write a GDS: the last, and eco5, the last of the usual rounds, which was
-# the final layout before the skew and closing rounds (its stamp counts the GDS)
-TOP_ECO_GDS ?= eco5 $(TOP_ECO_LAST)
+# rounds that write a GDS: the last, and the rounds that were the last when they were
+# made (eco5, the last of the usual rounds, and eco7, the closing round), since a
+# round's stamp counts the GDS
+TOP_ECO_GDS ?= eco5 eco7 $(TOP_ECO_LAST)
 comma := ,
 TOP_ECO_SCRIPTS = flow/scripts/fec_top_eco.tcl flow/scripts/final_swaps.tcl flow/scripts/fec_top_final.tcl \
   flow/fec_top/config.mk constraints/fec_top.sdc
@@ -172,6 +175,7 @@ top-eco:
 	    "") $(MAKE) --no-print-directory top-eco-round ECO_ROUND=$$1 ECO_SLEW=$$2 ECO_SETUP=$$3 ECO_FROM=$$4 ECO_GDS=$$gds || exit 1 ;; \
 	    skew) $(MAKE) --no-print-directory top-skew-round SKEW_ROUND=$$1 SKEW_SLEW=$$2 SKEW_SETUP=$$3 SKEW_FROM=$$4 SKEW_GDS=$$gds || exit 1 ;; \
 	    close) $(MAKE) --no-print-directory top-close-round CLOSE_ROUND=$$1 CLOSE_SLEW=$$2 CLOSE_SETUP=$$3 CLOSE_FROM=$$4 CLOSE_GDS=$$gds || exit 1 ;; \
+	    hold) $(MAKE) --no-print-directory top-hold-round HOLD_ROUND=$$1 HOLD_SLEW=$$2 HOLD_SETUP=$$3 HOLD_FROM=$$4 HOLD_GDS=$$gds || exit 1 ;; \
 	    *) echo "top-eco: round $$1 of unknown kind $$5"; exit 1 ;; \
 	  esac; \
 	done
@@ -276,3 +280,41 @@ top-close-round:
 	  ECO_FROM=$(CLOSE_FROM) ECO_GDS=$(CLOSE_GDS) ECO_SCRIPT=flow/scripts/fec_top_close_round.tcl ECO_CORNERS="slow fast" \
 	  ECO_EXTRA="$(TOP_SKEW_SETTINGS) $(TOP_CLOSE_SETTINGS) ECO_SKEW_PLAN=$(TOP_RESULTS_ROOT)/$(CLOSE_FROM).skew_plan/plan.tsv" \
 	  ECO_EXTRA_FILES="$(TOP_CLOSE_SCRIPTS) $(TOP_SKEW_SCRIPTS) $(TOP_RESULTS_ROOT)/$(CLOSE_FROM).skew_plan/plan.tsv"
+
+# Hold round (flow/scripts/fec_top_hold.tcl): the top endpoints whose hold slack at FF,
+# flat with the tiles' netlists and parasitics in the function mode, is under
+# ECO_HOLD_TARGET ps (flow/scripts/hold_ends.tcl), and an ECO round that puts buffers
+# (ECO_HOLD_BUFFER, at most ECO_HOLD_MAX_STAGES) ahead of each until its hold slack in
+# the round's session has grown by what it lacks flat. In TOP_ECO_ROUNDS as kind
+# "hold". The plan is made again only when the content of its inputs changes.
+HOLD_ROUND ?= hold
+HOLD_FROM ?= $(TOP_VIEW_VARIANT)
+HOLD_SLEW ?= 10
+HOLD_SETUP ?= 10
+HOLD_GDS ?= 1
+HOLD_TARGET = 5
+TOP_HOLD_SETTINGS = ECO_HOLD_TARGET=$(HOLD_TARGET) ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_R ECO_HOLD_MAX_STAGES=4 ECO_HOLD_MARGIN=5
+TOP_HOLD_SCRIPTS = flow/scripts/fec_top_hold_round.tcl flow/scripts/fec_top_hold.tcl flow/scripts/fec_top_skew.tcl
+HOLD_PLAN_FILES = $(TILE_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.spef constraints/fec_top.sdc \
+  flow/scripts/hold_ends.tcl signoff/scripts/flat_timing.tcl
+
+.PHONY: top-hold-plan top-hold-round
+top-hold-plan:
+	source=$(TOP_RESULTS_ROOT)/$(HOLD_FROM); plan=$(TOP_RESULTS_ROOT)/$(HOLD_FROM).hold_plan; mkdir -p $$plan; \
+	sum=$$( { cat $$source/6_final.v $$source/6_final.spef $(HOLD_PLAN_FILES) && echo $(HOLD_TARGET); } | sha256sum | cut -d' ' -f1 ) || exit 1; \
+	if [ -f $$plan/plan.tsv ] && [ "$$sum" = "$$(cat $$plan/inputs.sha256 2>/dev/null)" ]; then \
+	  echo "top-hold-plan: inputs unchanged since $$plan was made"; exit 0; fi; \
+	rm -f $$plan/inputs.sha256; \
+	LEVEL=fec_top SIGNOFF_MODE=func CORNER=fast SDC=constraints/fec_top.sdc \
+	  TILE_NETLIST=$(TILE_RESULTS)/6_final.v TILE_SPEF=$(TILE_RESULTS)/6_final.spef \
+	  TOP_NETLIST=$$source/6_final.v TOP_SPEF=$$source/6_final.spef \
+	  TILE_COPIES="$(foreach copy,0 1 2 3 4 5 6 7,g_tile[$(copy)].u_tile)" HOLD_TARGET=$(HOLD_TARGET) HOLD_OUT=$$plan/plan.tsv \
+	  sta -no_splash -exit -threads 2 flow/scripts/hold_ends.tcl > $$plan/ends.fast.log 2>&1 || { tail -n 5 $$plan/ends.fast.log; exit 1; }; \
+	tail -n 1 $$plan/ends.fast.log; \
+	echo "$$sum" > $$plan/inputs.sha256
+
+top-hold-round: top-hold-plan
+	$(MAKE) --no-print-directory top-eco-round ECO_ROUND=$(HOLD_ROUND) ECO_SLEW=$(HOLD_SLEW) ECO_SETUP=$(HOLD_SETUP) \
+	  ECO_FROM=$(HOLD_FROM) ECO_GDS=$(HOLD_GDS) ECO_SCRIPT=flow/scripts/fec_top_hold_round.tcl ECO_CORNERS="slow fast" \
+	  ECO_EXTRA="$(TOP_HOLD_SETTINGS) ECO_HOLD_PLAN=$(TOP_RESULTS_ROOT)/$(HOLD_FROM).hold_plan/plan.tsv" \
+	  ECO_EXTRA_FILES="$(TOP_HOLD_SCRIPTS) $(TOP_RESULTS_ROOT)/$(HOLD_FROM).hold_plan/plan.tsv"
