@@ -30,3 +30,5 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,util_pct,cells,
 19_clean_top,2026-12-26,fec_top,6_final,11.4,0,5.9,0,0,10044,,69417,d865116,make signoff from a clean checkout (NUM_CORES=12): tile SIGNOFF PASS (26 passed); rebuilt top after the five ECO rounds SIGNOFF FAIL: electrical (wire2556/A 353 ps at SS) ir (VSS 2.11%) clocks (port skew 56.1 ps at SS; tree skew 121.5 ps); slack passes
 19_skew6,2026-12-26,fec_top,6_final,2.7,0,-0.9,0,0,,,,48be788,clock skew round from eco5 (work folder; 6 threads): own port_skew 79 pairs late at SS (45.0 ps) and 24 at FF (37.5 ps) against 1107 (90.3) and 420 (56.7); flat func timing SS setup +2.7 hold +11.4; FF hold -0.9 ps on one endpoint; not signed off
 19_skew7,2026-12-26,fec_top,6_final,7.4,0,0.8,0,0,,,,48be788,second clock skew round from skew6 (work folder; 10 threads): own port_skew 1 pair late at SS (34.7 ps; u_back.u_select.capture[86] into tile 5) and none at FF (27.8 ps); flat func timing SS setup +7.4 hold +11.4; FF setup +98.5 hold +0.8; not signed off
+20_clean_eco7,2026-12-26,fec_top,6_final,2.4,0,3.6,0,0,10089,,70007,279c5f7,"clean clone: eco6 (clock skew round) and eco7 (closing round) after the five usual rounds: SIGNOFF PASS fec_top (29 passed): worst slew 317.6 ps, IR 1.74%, port skew 44.26 ps at SS; own clock check port_skew passes (0 of 3200 pairs over 30 ps; 22.6 ps SS, 27.0 ps FF); flat timing fails hold at FF by 6.0 ps on 9 endpoints"
+20_clean_eco8,2026-12-26,fec_top,6_final,10.2,0,4.8,0,0,10091,,70030,51df375,"clean clone, make signoff: eco8 (hold round on flat timing): SIGNOFF PASS fec_top (29 passed) and fec_tile (26 passed); flat timing passes (func SS +10.2/+11.7, FF +104.6/+4.7 ps; shift SS +362.6/+12.2, FF +606.5/+4.7 ps); own clock check passes (23.3 ps SS, 27.0 ps FF); port skew 43.9 ps at SS; IR 1.74%; SLVT 8.3%"
