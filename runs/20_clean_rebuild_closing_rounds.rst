@@ -177,6 +177,10 @@ the views, both sign-offs, the own checks and the hand-off views, exit 0):
 * ``make handoff`` wrote the GDS, abstract, three Liberty views, netlist, parasitics and constraints
   of both levels under ``build/handoff``.
 
+A second whole sign-off of eco8 in the clone with ``--record`` (``signoff run signoff/fec_top.toml -j 8
+--record``, 50 minutes beside the own checks) passed again (28 passed; record not applicable, as it
+writes) and wrote the top's figures to ``runs/signoff.csv``, which is committed as written.
+
 The lock check, which the clone cannot run, passes in the work folder on these configurations
 (``signoff run ... --only lock`` on both levels, 2 of 2 items each).
 

@@ -28,7 +28,8 @@ The RTL is frozen at commit ea90bc9; a later change to `rtl/` needs a reason fro
 finding or a failing test. One change since: 037072f, because the four-state simulation could not
 compile the codeword buffer's read select from ea90bc9 on (same function; the rebuilt layouts of run
 20 were synthesized from 037072f). Every figure names its run: the records are in `runs/`, the table
-of runs is `runs/runs.csv`, and the sign-off figures of both levels are in `runs/signoff.csv`. The
+of runs is `runs/runs.csv`, and the sign-off figures of both levels are in `runs/signoff.csv` (written by the sign-off command; the
+top's by a recording run on the rebuilt eighth round, run 20). The
 runs of this status were made on the trees of commits 8079b42 to 0daa700 (runs 13 to 18, the tile
 and the work folder's top), d865116 (run 19) and f626d7f to 51df375 (run 20, the clean checkout's
 top); the earlier records name their own.
