@@ -90,18 +90,19 @@ Closed:
   an empty HOME in 1,186 s (19.8 minutes, beside a routing run's final report; run 18), within the
   20-minute aim; later landings passed the landing check in 1,196 to 1,280 s by its own timing.
 
-Open (each with its figure in `signoff/pending`):
+Open:
 - Cell counts over the requirements' estimates (`cells_estimate`), and the locked planned sizes,
-  which are twice the requirements' estimates (`lock_planned_cells`).
+  which are twice the requirements' estimates (`lock_planned_cells`); both rows, with their figures,
+  are in `signoff/pending`.
 - The signed-off layout of run 18 (the work folder's eco5) is kept as a record only; it was made by
   successive versions of the ECO script and does not rebuild. The rebuilt layout of run 20 replaces
   it.
 - The top's clock tree has 130 to 140 ps of skew at SS in sign-off and the own check (the work
   folder's tree had 54 ps in sign-off); the skew round at the tile ports and the closing round's
   delays on port registers absorb it, and sign-off's port skew passes with little to spare
-  (43.9 ps at SS against 44.45 ps, run 20). The tree was not balanced for the pass-through stage registers either (clocked
-  up to 69 ps before the mean arrival that the bus port delays count from in run 16; not measured on
-  the rebuilt tree).
+  (43.9 ps at SS against 44.45 ps, run 20). The tree was not balanced for the pass-through stage
+  registers either (clocked up to 69 ps before the mean arrival that the bus port delays count from
+  in run 16; not measured on the rebuilt tree).
 
 ## Tools
 
