@@ -184,13 +184,14 @@ writes) and wrote the top's figures to ``runs/signoff.csv``, which is committed 
 The lock check, which the clone cannot run, passes in the work folder on these configurations
 (``signoff run ... --only lock`` on both levels, 2 of 2 items each).
 
-What was not run, and what was noticed
---------------------------------------
+CI, what was not run, and what was noticed
+------------------------------------------
 
 * An uninterrupted ``make signoff`` from an empty build folder at 51df375 was not made; the clone
   reached it in steps from a clean checkout (runs 17 to 20), each stage redone by the flow when its
   inputs' content changed, with eco5's stamp written back by hand once (above).
-* CI was not run by hand in this run.
+* CI (``.ci/run`` in a fresh clone of d64c290, empty HOME) passed in 1,314 s, beside the tail of the
+  recording sign-off run; over the 20-minute aim.
 * The top's tree has 129.6 ps of skew in sign-off (53.6 ps in run 18's work folder layout); sign-off's
   port skew passes at SS with 0.5 ps to spare, and the worst slew pin with 2.4 ps.
 * The closing round's port window is read in a session with the flow's constraints: 1,015 registers

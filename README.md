@@ -86,9 +86,10 @@ Closed:
   content had changed. One stamp was written back by hand (eco5's, removed by an interrupted run
   whose outputs were untouched; run 20 says how). An uninterrupted run from an empty build folder
   at 51df375 has not been made (about eight hours at 12 threads).
-- CI (`.ci/run`, `make test`, with the four-state simulation) passes in a fresh clone of c05d156 with
-  an empty HOME in 1,186 s (19.8 minutes, beside a routing run's final report; run 18), within the
-  20-minute aim; later landings passed the landing check in 1,196 to 1,280 s by its own timing.
+- CI (`.ci/run`, `make test`, with the four-state simulation) passes in a fresh clone of d64c290 with
+  an empty HOME in 1,314 s (21.9 minutes, run 20, beside a recording sign-off run), over the 20-minute
+  aim; earlier 1,186 s for c05d156 (run 18), and the landings passed the landing check in 1,196 to
+  1,280 s by its own timing.
 
 Open:
 - Cell counts over the requirements' estimates (`cells_estimate`), and the locked planned sizes,
