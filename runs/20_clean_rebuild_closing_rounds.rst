@@ -1,5 +1,5 @@
 The top rebuilt from a clean checkout, taken to sign-off by three more ECO rounds
-===============================================================================
+=================================================================================
 
 Runs: in the clone of runs 17 to 19 (a clean checkout, brought forward by ``git pull`` between
 runs, every stage made by the flow from committed files), ``make top-skew-round SKEW_FROM=eco5
