@@ -8,11 +8,12 @@ NUM_CORES ?= 7
 
 LEVELS := fec_tile fec_top
 TILE_RESULTS := build/fec_tile/results/asap7/fec_tile/base
-# The top's flow: "rounds" routes the top once and mends it in the eight rounds of the
-# scripted ECO stage; "single" builds the tree, the grid rules and the repair margins
-# into the stages that cause them, and leaves two ECO rounds (flow variant "single",
-# its rounds "single_eco" and "single_hold").
-TOP_FLOW ?= rounds
+# The top's flow: "single" (the default) builds the tree, the grid rules and the repair
+# margins into the stages that cause them, routes the top once and leaves the scripted
+# ECO stage two rounds (flow variant "single", its rounds "single_eco" and
+# "single_hold"); "rounds" is the earlier flow, which routes the top once and mends it
+# in eight rounds of the ECO stage (variant "base", last round "eco8").
+TOP_FLOW ?= single
 TOP_VARIANT := $(if $(filter single,$(TOP_FLOW)),single,base)
 TOP_RESULTS := build/fec_top/results/asap7/fec_top/$(TOP_VARIANT)
 # the top's final layout, after the scripted ECO stage's last round
@@ -21,7 +22,8 @@ TOP_FINAL := build/fec_top/results/asap7/fec_top/$(if $(filter single,$(TOP_FLOW
 .PHONY: all test model-test cases function function-top function-tile \
         ci-flow ci-tile-flow ci-top-synth ci-top-function ci-tile-function ci-flow-checks \
         ci-placed-tile-checks early-tile early-top floorplan-checks signoff clean \
-        layout signoff-tile signoff-top own-checks handoff
+        layout layout-tile layout-top tile-lane signoff-tile signoff-top \
+        own-checks own-checks-tile own-checks-top handoff
 
 all: test
 
@@ -102,13 +104,28 @@ ci-placed-tile-checks:
 	$(MAKE) floorplan-checks
 
 # Sign-off from a clean checkout: both levels to GDS, the command on each level, the
-# project's own checks on the final layouts, and the hand-off views.
-layout:
+# project's own checks on the final layouts, and the hand-off views. The tile's sign-off
+# and own checks run beside the top's stages, on TILE_SIDE_JOBS threads of their own;
+# the top's sign-off starts only when the tile's has ended, since it reads the tile's
+# verdict.
+TILE_SIDE_JOBS ?= 3
+
+layout: layout-tile
+	$(MAKE) layout-top
+
+layout-tile:
 	$(MAKE) -j1 NUM_CORES=$(NUM_CORES) tile-finish
 	$(MAKE) -j1 NUM_CORES=$(NUM_CORES) TILE_VIEW_SOURCE=6_final tile-views
+
+layout-top:
 	$(MAKE) -j1 NUM_CORES=$(NUM_CORES) TILE_VIEW_SOURCE=6_final top-synth
 	$(MAKE) -j1 NUM_CORES=$(NUM_CORES) top-floorplan top-place top-cts
 	$(MAKE) -j1 NUM_CORES=$(NUM_CORES) top-route top-finish top-eco top-views
+
+# the tile's lane beside the top's stages
+tile-lane:
+	$(MAKE) signoff-tile SIGNOFF_JOBS=$(TILE_SIDE_JOBS)
+	$(MAKE) own-checks-tile
 
 signoff-tile:
 	$(SIGNOFF) run signoff/fec_tile.toml -j $(SIGNOFF_JOBS)
@@ -116,23 +133,29 @@ signoff-tile:
 signoff-top:
 	$(SIGNOFF) run signoff/fec_top.toml -j $(SIGNOFF_JOBS) -D flow=$(TOP_VARIANT) -D variant=$(notdir $(TOP_FINAL))
 
-own-checks:
+own-checks: own-checks-tile own-checks-top
+
+own-checks-tile:
 	$(MAKE) check-floorplan LEVEL=fec_tile ODB=$(TILE_RESULTS)/6_final.odb
-	$(MAKE) check-floorplan LEVEL=fec_top ODB=$(TOP_FINAL)/6_final.odb SLICE_SITES=$(TOP_RESULTS)/slice_sites.tsv
 	$(MAKE) check-floorplan-fault LEVEL=fec_tile ODB=$(TILE_RESULTS)/6_final.odb
-	$(MAKE) check-floorplan-fault LEVEL=fec_top ODB=$(TOP_FINAL)/6_final.odb SLICE_SITES=$(TOP_RESULTS)/slice_sites.tsv
 	for item in slvt_share slice_sites; do \
 	  $(MAKE) check-floorplan-fault LEVEL=fec_tile ODB=$(TILE_RESULTS)/6_final.odb FAULT_ITEM=$$item || exit 1; \
-	  $(MAKE) check-floorplan-fault LEVEL=fec_top ODB=$(TOP_FINAL)/6_final.odb SLICE_SITES=$(TOP_RESULTS)/slice_sites.tsv FAULT_ITEM=$$item || exit 1; \
 	done
 	$(MAKE) xcheck xcheck-fault
+	$(MAKE) scan-shift LEVEL=fec_tile
+	$(MAKE) scan-shift-fault LEVEL=fec_tile
+
+own-checks-top:
+	$(MAKE) check-floorplan LEVEL=fec_top ODB=$(TOP_FINAL)/6_final.odb SLICE_SITES=$(TOP_RESULTS)/slice_sites.tsv
+	$(MAKE) check-floorplan-fault LEVEL=fec_top ODB=$(TOP_FINAL)/6_final.odb SLICE_SITES=$(TOP_RESULTS)/slice_sites.tsv
+	for item in slvt_share slice_sites; do \
+	  $(MAKE) check-floorplan-fault LEVEL=fec_top ODB=$(TOP_FINAL)/6_final.odb SLICE_SITES=$(TOP_RESULTS)/slice_sites.tsv FAULT_ITEM=$$item || exit 1; \
+	done
 	$(MAKE) -j4 flat-timing FLAT_TOP=$(TOP_FINAL)
 	$(MAKE) -j4 clock-check FLAT_TOP=$(TOP_FINAL)
 	$(MAKE) -j2 flat-timing-fault clock-check-fault FLAT_TOP=$(TOP_FINAL)
-	$(MAKE) scan-shift LEVEL=fec_tile
 	$(MAKE) scan-shift LEVEL=fec_top SCAN_NETLIST=$(TOP_FINAL)/6_final.v \
 	  SCAN_STITCH_LOG=build/fec_top/logs/asap7/fec_top/$(TOP_VARIANT)/3_3_place_gp.log
-	$(MAKE) scan-shift-fault LEVEL=fec_tile
 
 # GDS, abstract, Liberty for each corner, netlist, parasitics and constraints of each level
 HANDOFF := build/handoff
@@ -147,10 +170,11 @@ handoff:
 	  cp constraints/$$level.sdc $(HANDOFF)/$$level/; \
 	done
 
-signoff: layout
-	$(MAKE) signoff-tile
+signoff:
+	$(MAKE) layout-tile
+	$(MAKE) -j2 layout-top tile-lane
 	$(MAKE) signoff-top
-	$(MAKE) own-checks
+	$(MAKE) own-checks-top
 	$(MAKE) handoff
 
 clean:

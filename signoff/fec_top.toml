@@ -7,12 +7,13 @@ design = "designs/fec_top.json"
 # checks while working, and the tile views can be taken from a copy of a later tile.
 [vars]
 stage = "6_final"
-flow = "base"
-variant = "eco8"
+flow = "single"
+variant = "single_hold"
 tile_views = "build/fec_tile/results/asap7/fec_tile/base"
 
 # The routed top is mended by the scripted ECO stage (make top-eco), whose results
-# stand beside the flow's as the flow variant "eco8" (its last round).
+# stand beside the flow's as the flow variant "single_hold" (its last round). The
+# earlier flow's are "base" and "eco8": make signoff TOP_FLOW=rounds passes them.
 [files]
 synth = "build/fec_top/results/asap7/fec_top/$flow/1_2_yosys.v"
 odb = "build/fec_top/results/asap7/fec_top/$variant/$stage.odb"
