@@ -23,7 +23,7 @@ TOP_FINAL := build/fec_top/results/asap7/fec_top/$(if $(filter single,$(TOP_FLOW
         ci-flow ci-tile-flow ci-top-synth ci-top-function ci-tile-function ci-flow-checks \
         ci-placed-tile-checks early-tile early-top floorplan-checks signoff clean \
         layout layout-tile layout-top tile-lane signoff-tile signoff-top \
-        own-checks own-checks-tile own-checks-top handoff
+        own-checks own-checks-tile own-checks-top handoff pictures
 
 all: test
 
@@ -47,6 +47,8 @@ function-tile:
 include signoff/scripts/checks.mk
 include signoff/scripts/timing.mk
 include signoff/scripts/scan_shift.mk
+include flow/handoff.mk
+include signoff/scripts/readback.mk
 
 # the tile through global placement, its scan chains stitched, and the top's synthesis
 ci-flow:
@@ -157,25 +159,23 @@ own-checks-top:
 	$(MAKE) scan-shift LEVEL=fec_top SCAN_NETLIST=$(TOP_FINAL)/6_final.v \
 	  SCAN_STITCH_LOG=build/fec_top/logs/asap7/fec_top/$(TOP_VARIANT)/3_3_place_gp.log
 
-# GDS, abstract, Liberty for each corner, netlist, parasitics and constraints of each level
-HANDOFF := build/handoff
-handoff:
-	for level in $(LEVELS); do \
-	  results=$$( [ $$level = fec_top ] && echo $(TOP_FINAL) || echo $(TILE_RESULTS) ); \
-	  mkdir -p $(HANDOFF)/$$level; \
-	  for file in 6_final.gds 6_final.v 6_final.spef $$level.lef $${level}_slow.lib $${level}_fast.lib $${level}_typ.lib; do \
-	    test -s $$results/$$file || { echo "handoff: $$results/$$file is missing"; exit 1; }; \
-	    cp $$results/$$file $(HANDOFF)/$$level/; \
-	  done; \
-	  cp constraints/$$level.sdc $(HANDOFF)/$$level/; \
-	done
-
 signoff:
 	$(MAKE) layout-tile
 	$(MAKE) -j2 layout-top tile-lane
 	$(MAKE) signoff-top
 	$(MAKE) own-checks-top
 	$(MAKE) handoff
+	$(MAKE) handoff-sdc-check
+	$(MAKE) handoff-check
+	$(MAKE) handoff-check-fault
+
+# pictures of the final layouts for the README and runs/
+IMAGE_RUN = QT_QPA_PLATFORM=offscreen openroad -threads 1 -gui -no_splash
+pictures:
+	ODB=$(TOP_FINAL)/6_final.odb IMAGE=runs/fec_top_floorplan.png $(IMAGE_RUN) flow/scripts/floorplan_image.tcl
+	ODB=$(TOP_FINAL)/6_final.odb IMAGE=runs/fec_top_routed.png WIRES=1 $(IMAGE_RUN) flow/scripts/layout_image.tcl
+	ODB=$(TILE_RESULTS)/6_final.odb IMAGE=runs/fec_tile_routed.png WIRES=1 $(IMAGE_RUN) flow/scripts/layout_image.tcl
+	for image in fec_top_floorplan fec_top_routed fec_tile_routed; do test -s runs/$$image.png || exit 1; done
 
 clean:
 	rm -rf build/*
