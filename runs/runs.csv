@@ -39,3 +39,9 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,util_pct,cells,
 23_single_base,2026-12-26,fec_top,6_final,-31.6,,-6.6,0,0,,,,e769db9,"single-pass flow routed once: own clock check 621 of 3200 pairs over 30 ps at SS (70.0 ps), top registers skew 55.8 ps SS"
 23_single_eco,2026-12-26,fec_top,6_final,-12.9,-12.9,-3.7,0,0,,,,e769db9,"one final round: sign-off clocks and IR pass (1.40% VDD without the tiles power), own clock check passes (26.2 ps SS); fails output setup bus_out[552], hold bus_out[546] at FF, one slew pin, 154 n-wells without tap in a channel"
 23_single_hold,2026-12-26,fec_top,6_final,5.5,0,4.7,0,,,,,3d44ebd,"second round (hold kind): sign-off slack, electrical, clocks, ir pass; lvs fails 154 n-wells without tap in one SRAM channel (layout predates the channel taps); flat timing and own clock check pass (26.1 ps SS); sign-off 29 passed, only lvs failed; IR 1.74% at tile 2 pins"
+24_tile,2026-12-26,fec_tile,6_final,18.6,0,5.2,0,0,4932,58.5,34984,6cad1a2,"make signoff from an empty build folder: tile rebuilt with the figures of run 13; SIGNOFF PASS fec_tile, 27 passed (and with --release)"
+24_single_grt,2026-12-26,fec_top,5_1_grt,,,,0,,,,,6cad1a2,"taps in the SRAM channels (312) and blockages lifted while the tree is built; registers' mean 498.3/311.4 ps at the tree stage (run 23: 536.6/331.3); 5187 hold buffers at the tree"
+24_single_base,2026-12-26,fec_top,6_final,-20.9,-50.7,0.9,0,0,,,,6cad1a2,"routed once (flow report): own clock pairs over 30 ps 612 of 3200 at SS (88.4 ps) and 172 at FF (70.4 ps)"
+24_single_eco,2026-12-26,fec_top,6_final,0.1,0,2.5,0,0,,,,6cad1a2,"first ECO round (flow report): 55 cross-tile drivers to BUFx24, 16 slew splits, tiles 0 2 4 7 and 268 capture registers delayed, 4 hold delays; detailed route stopped once on DRT-1231 and ran again"
+24_single_hold,2026-12-26,fec_top,6_final,2.8,0,5.0,0,0,10144,70.9,70087,6cad1a2,"SIGNOFF PASS fec_top, 29 passed; port skew 30.9 ps SS; tree skew 122.2 ps; latency 469.0/300.7 ps; slew 319.8 ps of 320; IR 1.742%; 199.8 mW; flat hold at SS -4.2 ps (own check fails); wall 16893 s to the failing own check"
+25_tile_bufx16f,2026-12-26,fec_tile,6_final,8.3,0,5.9,0,0,4861,57.6,34567,4179189,"tile tree BUFx16f without dummy loads, routed: mean arrival 181.7/111.8 ps (run 24: 197.6/124.4), 1438 hold buffers, 12.19 mW; sign-off fails record only (power moved); not applied"
