@@ -7,156 +7,157 @@ sends the corrected codeword east ten symbols per cycle, and raises an early ret
 link layer four cycles after a weak codeword ends. It is built for ASAP7 at 1.125 GHz (889 ps) in two
 levels: `fec_tile`, hardened once and placed eight times, and `fec_top`.
 
-![fec_top routed](runs/fec_top_routed.png)
+![fec_top floorplan](runs/fec_top_floorplan.png)
 
-The top rebuilt from a clean checkout, after the eighth round of its ECO stage, on the 594 x 204.66 um
-die (run 20): tiles in two rows, SRAMs and the top's logic in the band. `runs/fec_tile_routed.png`
-shows the routed tile of run 13.
+The block on its 594 x 204.66 um die, from the layout of run 24: the eight tiles (teal) in two rows,
+the six SRAMs (amber) and the top's own cells (red) in the band between them. The routed pictures
+are `runs/fec_top_routed.png` and `runs/fec_tile_routed.png`.
 
-**Status: both levels rebuild from the committed files to layouts that pass sign-off and the
-project's own checks.** `make signoff` in a clean checkout (the clone of runs 17 to 20, brought
-forward between runs; every stage made by the flow from committed files, each stage redone when its
-inputs' content changed) gives SIGNOFF PASS fec_tile (26 checks passed) and SIGNOFF PASS fec_top
-(29 checks passed) on the top's eighth ECO round (run 20, commit 51df375), and the own checks
-pass on it: flat timing across the levels in both modes at both corners, the clock check (no register
-pair through the tile ports launched more than 30 ps after its capture), the layout and scan targets,
-the four-state simulation and the scan shift. Open: the cell counts over the requirements' estimates,
-and the locked planned sizes, which are twice those estimates. The open items are in
-`signoff/pending` and below.
-
-A single-pass top flow (`make signoff TOP_FLOW=single`) is being brought up beside it: grid rules,
-10% repair margins and a clock balance step after the tree take over most of what the eight ECO
-rounds mend. Routed once and mended by two rounds in the work folder (run 23, commits e769db9 to
-3d44ebd), it passes sign-off's slack, electrical, clocks and IR items (IR 1.74%, now set by the
-tiles' pins, not the SRAM channels; port skew 32.7 ps against 44.45) and every flat timing and own clock check (worst pair 26.1 ps at SS), and fails
-only lvs: 154 n-wells without a tap in one SRAM channel, which taps placed by the grid rules now
-address (not yet run in the flow). It is not the default, and the eco8 path above stays the default
-until the new flow passes from an empty build folder.
+**Status: both levels pass sign-off from an empty build folder, and the design is not yet signed
+off.** `make signoff` in a fresh clone of commit 6cad1a2 with an empty build folder (run 24) gave
+SIGNOFF PASS fec_tile (27 checks passed; `--release` passes too) and SIGNOFF PASS fec_top (29 checks
+passed) on the single-pass top flow, which routes the top once and mends it in one scripted ECO
+stage of two rounds. It then stopped in the project's own checks after 4 h 41 min: flat timing
+across the levels misses hold at SS by 4.2 ps on `u_back.u_select.sample_weight[21]` (and by 0.2 ps
+on bit 20), paths from tile 2's `res_weight` where sign-off, which times the tiles by their Liberty
+views, reads +12.2 ps. The tile's view has one clock-to-output arc a pin, the late one, and the ECO
+stage's hold round judges flat hold at FF only. The own checks that came after it in the run and the
+hand-off set were run afterwards on the same build at commit 4179189: the top's scan shift passes through all 17 chains, and the clock check fails
+too, with 198 of 3,200 register pairs through the tile ports launched more than 30 ps after their
+capture at SS (worst 42.1 ps, into tiles 0 and 4) and 2 at FF (30.4 ps). The hand-off set was
+built, its SDC check passes, and the read-back of its views fails on one item (setup from `scan_en`
+reads 25.3 ps better in the block's Liberty than in flat timing, against a limit of 25 ps). Every
+open item, with its figure, is in `signoff/pending` and under Open.
 
 The RTL is frozen at commit ea90bc9; a later change to `rtl/` needs a reason from a report, a review
 finding or a failing test. One change since: 037072f, because the four-state simulation could not
-compile the codeword buffer's read select from ea90bc9 on (same function; the rebuilt layouts of run
-20 were synthesized from 037072f). Every figure names its run: the records are in `runs/`, the table
-of runs is `runs/runs.csv`, and the sign-off figures of both levels are in `runs/signoff.csv` (written by the sign-off command; the
-top's by a recording run on the rebuilt eighth round, run 20). The
-runs of this status were made on the trees of commits 8079b42 to 0daa700 (runs 13 to 18, the tile
-and the work folder's top), d865116 (run 19) and f626d7f to 51df375 (run 20, the clean checkout's
-top); the earlier records name their own.
+compile the codeword buffer's read select from ea90bc9 on (same function).
 
 ## Targets and results
 
+Every figure below comes from run 24 (`make signoff` from an empty build folder at commit 6cad1a2)
+unless the row names another run. The records are in `runs/`, the table of runs is `runs/runs.csv`,
+and the sign-off figures of both levels are in `runs/signoff.csv` (written by the sign-off command).
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | one codeword per 55 cycles | 55 (`bench_cycles_per_codeword`) | 13 (sign-off bench) |
-| Early retry request | within 5 cycles of the last symbol | 4 | 13 |
-| Results bit-exact against the model | all runs | 11 of 11 bench runs; gate-level on the routed tile | 13 |
-| Mutants | 85% of 30, 70% of 20 | tile 27 of 30, 17 of 20; top 29 of 30, 18 of 20; every survivor traced in run 14 | 13, 14 |
-| Coverage | 90% lines and branches | 100% lines (216 of 216) and branches (73 of 73) | 13 |
-| Core clock, setup at SS | 889 ps, slack >= 0 | tile +18.6 ps; top +10.2 ps (sign-off, the top rebuilt from a clean checkout, eighth ECO round; -45.3 ps before the ECO in run 16) | 13, 16, 20 |
-| Hold at FF | slack >= 0 | tile +5.2 ps; top +4.8 ps (sign-off, eighth ECO round; +11.7 ps at SS) | 13, 20 |
-| Flat timing across the levels | slack >= 0, every mode and corner | eighth ECO round, top with eight tile netlists: func setup +10.2 ps SS, +104.6 ps FF; hold +11.7 ps SS, +4.7 ps FF; shift setup +362.6 ps SS, hold +4.7 ps FF (-6.0 ps hold at FF after the seventh round) | 20 |
-| Tile utilization | 58% | 58.5% routed | 13 |
-| Channels between tiles | at most 12 um | 8.1 um | 13 (layout check) |
-| SLVT share | at most 35% per level | tile 27.8%; top 8.3% (eighth ECO round) | 13, 20 |
-| Slice registers | within 1.5 um of their sites | tile 911 and top 1,466 at 0.000 um | 13, 20 |
-| Static IR drop | 3% (tile 1%, top 2%) | tile 0.38% (of its 1%); top 1.74% on VDD, 1.61% on VSS (of its 2%; 2.11% on VSS after the fifth round of the rebuild) | 13, 19, 20 |
-| Clock trees | (sign-off's clock and port rules; own check: launch at most 30 ps after capture across the tile ports) | tile: latency 198 ps at SS, skew 36 ps, port skew 21.6 ps, slew 29 ps; top (eighth ECO round): latency 466 ps at SS, skew 129.6 ps, port skew 43.9 ps (limit 44.45), slew 57.5 ps; own check passes, worst pair 23.3 ps at SS and 27.0 ps at FF (90.3 ps on run 18's layout) | 13, 20 |
-| Tile cells | about 26,000 (the requirements' estimate); planned about 34,000 after the first synthesis; size check at most 78,000 logic cells | 33,880 at synthesis (31,034 without buffers and ties), 34,984 routed | 13 |
-| Top cells of its own | about 18,000 (the requirements' estimate); planned about 53,000 logic cells after the first synthesis; size check at most 54,000 logic cells (1.5 times the locked 36,000) | 52,916 logic cells at synthesis (flat; sign-off size passes), 70,030 placed on the eighth ECO round's layout | 20 |
-| Die | about 3:1 | 594 x 204.66 um (2.90:1); tile 132.084 x 66.96 um | spec, Floorplan |
-| Power (workload, TT) | - | tile 13.0 mW; top 199.2 mW with its eight tiles | 13, 20 |
-| DRC, LVS, routing | clean | tile and top (eighth ECO round): sign-off drc, lvs and routing pass, 0 router markers | 13, 20 |
+| Throughput | one codeword per 55 cycles | 55 (`bench_cycles_per_codeword`) | 24 (sign-off bench) |
+| Early retry request | within 5 cycles of the last symbol | 4 | 24 |
+| Results bit-exact against the model | all runs | 15 of 15 bench items at the top, gate-level on the routed layouts | 24 |
+| Mutants | 85% of 30, 70% of 20 | tile 90% and 85%; top 96.7% and 90%; the survivors of run 13 are traced in run 14 | 24, 14 |
+| Coverage | 90% lines and branches | 100% lines and branches | 24 |
+| Core clock, setup at SS | 889 ps, slack >= 0 | tile +18.6 ps; top +2.8 ps (sign-off); the aim of +10 ps at the top is not reached | 24 |
+| Hold at FF | slack >= 0 | tile +5.2 ps; top +5.0 ps (sign-off; +12.2 ps at SS) | 24 |
+| Flat timing across the levels | slack >= 0, every mode and corner | func setup +2.8 ps SS, +113.3 ps FF; hold **-4.2 ps SS** (2 endpoints), +3.8 ps FF; shift setup +337.6 ps SS, hold -4.2 ps SS, +3.8 ps FF | 24 |
+| Tile utilization | 58% | 58.5% routed | 24 (layout check) |
+| Channels between tiles | at most 12 um | 8.12 um | 24 (layout check) |
+| SLVT share | at most 35% per level | tile 27.8%; top 7.1% | 24 |
+| Slice registers | within 1.5 um of their sites | tile 911 and top 1,466 at 0.000 um | 24 |
+| Static IR drop | 3% (tile 1%, top 2%) | tile 0.38%; top 1.742% on VDD, 1.615% on VSS (at tile 2's supply pins) | 24 |
+| Clock trees | sign-off's clock and port rules; own check: launch at most 30 ps after capture across the tile ports | tile: latency 197.6 ps at SS, skew 36.1 ps, port skew 21.6 ps, slew 29.0 ps; top: latency 469.0 ps at SS and 300.7 ps at FF, tree skew 122.2 ps, port skew 30.9 ps at SS (limit 44.45), slew 55.9 ps; own check **fails**: 198 pairs over 30 ps at SS (worst 42.1 ps), 2 at FF (30.4 ps) | 24 |
+| Worst slew | Liberty's 320 ps | top 319.8 ps at SS (`place22000/Y`), under the limit but short of the 5% aim | 24 |
+| Tile cells | about 26,000 (the requirements' estimate); planned about 34,000; size check at most 78,000 logic cells | 33,880 at synthesis, 34,984 placed | 24 |
+| Top cells of its own | about 18,000 (the requirements' estimate); planned about 53,000 logic cells; size check at most 54,000 logic cells | 52,916 logic cells at synthesis, 70,087 placed | 24 |
+| Die | about 3:1; goals 8,860 um2 (tile) and 121,600 um2 (block) | 594 x 204.66 um = 121,568 um2 (2.90:1); tile 132.084 x 66.96 um = 8,844 um2; both goals pass in sign-off | 24 |
+| Power (workload, TT) | - | tile 13.05 mW; top 199.8 mW with its eight tiles (estimate: the SRAMs have a typical view only) | 24 |
+| DRC, LVS, routing | clean | both levels: sign-off drc, lvs and routing pass, 0 router markers | 24 |
 
 ## Closed and open
 
 Closed:
-- Specification (`doc/spec.rst`), interface (`doc/interface.rst`), integration notes and the design
-  review table (`doc/design_review.rst`).
+- Specification (`doc/spec.rst`), interface (`doc/interface.rst`), integration notes
+  (`doc/integration.rst`) and the design review table (`doc/design_review.rst`).
 - Reference model with 81 unit tests, generated cases, the RTL at `CHIEN_PAR` = 10 (frozen), the
-  self-checking bench with eleven runs.
-- `fec_tile` from RTL to GDS and its views (abstract, Liberty per corner, each written in a session
-  of its own, netlist, parasitics): SIGNOFF PASS with every check (run 13; again after 037072f, run
-  17, and in the clean checkout, runs 19 and 20), and the project's own checks on its layout: layout
-  and scan targets, scan shift through both chains, flat timing of the tile alone in both modes at
-  both corners.
-- `fec_top` on eight copies of the tile and six SRAMs, from RTL to GDS and the same views, mended by
-  the scripted ECO stage (`make top-eco`, eight rounds: five usual ones, a clock skew round at the
-  tile ports, a closing round and a hold round on flat timing), rebuilt from a clean checkout:
-  SIGNOFF PASS with 29 checks passed (run 20), and the own checks on that layout: flat timing
-  across the levels in both modes at both corners, the clock check with its port skew across the
-  tile ports, layout and scan targets, scan shift through all 17 chains.
-- The project's own checks, each with a fault demonstration: layout and scan targets (utilization,
-  channels, SLVT share, slice sites, pins, keep-outs, chains), scan shift simulation of every chain,
-  flat timing across the hierarchy in `sta`, clock insertion, skew and slew, and the four-state
-  simulation (`doc/spec.rst`, Own checks).
-- `make signoff` (both levels to GDS, the sign-off command on each, the own checks, the hand-off
-  views) and `make handoff`, in a clean checkout (run 20). The checkout was made in run 17 and
-  brought forward by `git pull` between runs; each time the flow redid the stages whose inputs'
-  content had changed. One stamp was written back by hand (eco5's, removed by an interrupted run
-  whose outputs were untouched; run 20 says how). An uninterrupted run from an empty build folder
-  at 51df375 has not been made (about eight hours at 12 threads).
-- CI (`.ci/run`, `make test`, with the four-state simulation) passes in a fresh clone of d64c290 with
-  an empty HOME in 1,314 s (21.9 minutes, run 20, beside a recording sign-off run), over the 20-minute
-  aim; earlier 1,186 s for c05d156 (run 18), and the landings passed the landing check in 1,196 to
-  1,280 s by its own timing. Since 151649b `make test` runs three lanes side by side with fixed
-  thread counts (the top's function checks at `-j 10`, the tile flow and its checks on 3 threads, the
-  model, four-state and tile function checks on 2), every check kept; on six cores the whole check
-  passed, and the 15-core time is projected at about 870 s from the measured pieces, not measured.
-- The flow's final report of the top times the layout in full after the threshold swaps and reports
-  each corner; the -2,000 ps setup that it printed came from the incremental worst slack (runs/21).
-  Its static IR figure (11.8% on VDD at the slow corner with the flow's default activity, 246 mW)
-  is not sign-off's (1.74% at TT with the workload's activity and the bumps as sources).
-- The specification's Sizes section gives the planned sizes corrected to the frozen RTL (tile about
-  34,000 cells, top about 53,000 logic cells) by unit, beside the requirements' estimates.
-- The locked outline goals: tile 132.084 x 66.96 um = 8,844 um2 (goal 8,860), block 594 x 204.66 um =
-  121,568 um2 (goal 121,600), from the floorplan settings; not yet judged by a sign-off run.
+  self-checking testbench with its runs.
+- `fec_tile` from RTL to GDS and its views: SIGNOFF PASS with every check, and `signoff run
+  --release` passes on the same build (run 24); its own checks pass (layout and scan targets, scan
+  shift through both chains, four-state simulation).
+- `fec_top` on eight copies of the tile and six SRAMs by the single-pass flow: SIGNOFF PASS with 29
+  checks passed (run 24, from an empty build folder). The flow builds the SRAM channel grid rules and
+  taps at the floorplan, repairs with 10% slew and capacitance margins at placement and global route,
+  lifts the channel blockages while the tree is built and balances the clock gates and the tiles'
+  clock pins after it, and leaves the ECO stage two rounds (`single_eco`, `single_hold`). The
+  layout and scan target check passes on its layout.
+- The earlier top flow (`TOP_FLOW=rounds`, eight ECO rounds, eco8) passed sign-off and every own
+  check in a clean checkout brought forward between runs (run 20); it is kept for reference.
+- The project's own checks, each with a fault demonstration: layout and scan targets, scan shift
+  simulation of every chain, flat timing across the hierarchy in `sta`, the clock check, the
+  four-state simulation, the hand-off SDC comparison and the views' read-back.
+- The hand-off set (`make handoff`), built from run 24's layouts at 4179189, and its SDC check,
+  which passes (below). Its read-back is under Open.
+- The flow's final report agrees with sign-off (runs/21), and each level's Liberty gets its clock tree
+  paths from the latency report with the tiles' internal latency (f99483c).
+- CI (`.ci/run`, `make test`) in three lanes: the landing check of 3097d72 measured 757 s.
+- The specification's Sizes section with the corrected planned sizes by unit.
 
 Open:
-- Cell counts over the requirements' estimates (`cells_estimate`), and the locked planned sizes,
-  which are twice the requirements' estimates (`lock_planned_cells`); both rows, with their figures,
-  are in `signoff/pending`.
-- The signed-off layout of run 18 (the work folder's eco5) is kept as a record only; it was made by
-  successive versions of the ECO script and does not rebuild. The rebuilt layout of run 20 replaces
-  it.
-- The top's clock tree has 130 to 140 ps of skew at SS in sign-off and the own check (the work
-  folder's tree had 54 ps in sign-off); the skew round at the tile ports and the closing round's
-  delays on port registers absorb it, and sign-off's port skew passes with little to spare
-  (43.9 ps at SS against 44.45 ps, run 20). The cause was found: the tree builder leaves the gated
-  branches up to 60 ps from the free branch and the tiles' clock pins 55 ps apart (runs/23). The
-  single-pass flow's balance step after the tree brings the top registers' skew to 55.8 ps at SS on
-  the routed layout (run 23), but the tiles' pins still come late at FF once they are right at SS,
-  and its ECO round still delays the tiles and the capture registers.
-- The single-pass flow: not yet signed off (run 23 above) and not yet made from an empty build
-  folder, and no uninterrupted `make signoff` has been made (projected about four and a half hours
-  at 12 threads from the stage times of run 23). Its register tree's mean arrival is 511.6 ps at SS
-  in sign-off against 466 ps on eco8's: the SRAM channel blockages gave the tree builder's macro
-  tree one more level. Lifting them while the tree is built took about 35 ps off at SS in a tree
-  stage on its own (run 23); the flow now does so, but has not been run through with it. Slew on nets
-  across a tile is still mended in the ECO round (58 drivers made stronger in run 23): the repair
-  buffers put over a tile row move to the channels after the repair has judged them, so repeater
-  sites for those nets are not yet planned.
-- The tile's tree takes 198 ps at SS through five BUFx24 stages, one a balancing delay level, with
-  dummy loads; BUFx16f without dummy loads took 18 ps off at the tree stage (runs/22), not applied
-  to the signed-off tile.
+- Flat hold at SS on run 24's top (`flat_hold_ss` in `signoff/pending`): -4.2 ps on
+  `u_back.u_select.sample_weight[21]`, -0.2 ps on bit 20, both from tile 2. The hold round must judge
+  flat hold at SS as well as FF; not yet done, so no uninterrupted `make signoff` has passed every
+  own check.
+- The own clock check on run 24's top (`clock_pairs` in `signoff/pending`): 198 pairs over 30 ps at
+  SS, worst 42.1 ps from `u_front.u_walk.disp_syn[166]` into tile 4, and 2 at FF. The ECO stage's
+  skew step had predicted a worst pair of 24.5 ps at SS, so its prediction does not hold through
+  the rounds' routing; not yet traced.
+- Margins not reached on run 24 (the aims are the project's, beyond the specification's limits):
+  setup +2.8 ps at SS against +10 ps, flat hold +3.8 ps at FF against +5 ps, worst slew 319.8 ps
+  against 304 ps (5% under 320). Port skew (30.9 ps, 13.5 ps inside the window) and IR drop (1.742%)
+  meet theirs.
+- Slew on nets across a tile row is still mended in the ECO stage: the first round gave 55 drivers a
+  BUFx24 and 16 pins a buffer (run 24), because the repair buffers put over a tile row move to the
+  channels after the repair has judged them. Repeater sites for those nets are not planned.
+- The top's tree: 122.2 ps of tree skew at SS in sign-off; tiles 0 and 4 reach their pins early at SS
+  and late at FF at once, so the balance step cannot place them and the ECO stage delays them.
+- The tile's tree: BUFx16f without dummy loads, routed and signed off in a scratch build, takes
+  15.9 ps off the mean arrival at SS and 156 hold buffers, but costs the tile 10.3 ps of setup on its
+  port paths (runs/25); not applied.
+- The block's Liberty has one clock-to-output arc per output, the late one, so output hold at the
+  switch top reads up to 30.7 ps at SS and 18.8 ps at FF optimistic (the read-back's table); the tile's view has the same
+  limit, which is behind the flat hold miss above.
+- The read-back of the block's views (`views_port_timing`): setup from `scan_en` is 25.3 ps
+  optimistic in the Liberty at SS (limit 25 ps), since the view times the tiles by their own views.
+- Cell counts over the requirements' estimates (`cells_estimate`) and the locked planned sizes, which
+  are twice those estimates (`lock_planned_cells`), in `signoff/pending`.
+- `runs/signoff.csv` still holds the top's figures of run 20; run 24's lie within its 2% and were not
+  recorded.
+- Release 1.0 is not declared, because the design is not signed off: the own checks above fail.
+  `signoff run --release` passes on run 24's build at both levels (SIGNOFF PASS fec_tile, 27
+  passed; SIGNOFF PASS fec_top, 29 passed), and the hand-off set was built from it.
 
 ## Tools
 
-The project needs the machine's `signoff` command (its sign-off: only SIGNOFF PASS counts),
-OpenROAD-flow-scripts with its ASAP7 platform (`$FLOW_HOME`), OpenROAD, Yosys with `read_slang`,
-Verilator 5, Icarus Verilog 12 or later, KLayout and Python 3.11 with pytest. `.ci/run` installs pytest.
+The project needs the machine's `signoff` command, which is its sign-off: only SIGNOFF PASS counts.
+It also needs OpenROAD-flow-scripts with its ASAP7 platform (`$FLOW_HOME`), OpenROAD and OpenSTA,
+Yosys with `read_slang`, Verilator 5, Icarus Verilog 12 or later, KLayout, Tcl 8.6 and Python 3.11
+with pytest. `.ci/run` installs pytest.
+
+## Hand-off
+
+`make handoff` builds the hand-off set of both levels under `build/handoff/` from the final layouts
+(the tile's `6_final` and the top's last ECO round): GDS, abstract LEF, Liberty at SS, TT and FF (each
+written in a session of its own from constraints without a port driving cell), the final and the
+scan-stitched netlists, SPEF for each corner (the kit has one set of extraction rules, so the three
+are the same extraction), one stand-alone SDC for each mode (`func`, `shift`) generated by
+`flow/scripts/handoff_sdc.tcl` with the reference pins and budgets resolved, the slice-placement
+scripts with what they read, and `MANIFEST.tsv` with each file's size, checksum, source, commit and
+run. `make handoff-sdc-check` times the delivered SDCs against the project's on the final layouts,
+and `make handoff-check` reads the block's LEF and Liberty back around one `fec_top` in a wrapper,
+checks them against the RTL's ports and compares the Liberty's port timing with flat timing
+(`make handoff-check-fault` shows it failing on a view without one pin). `make signoff` runs all of
+them. The integration notes (`doc/integration.rst`) describe the set for the switch top.
 
 ## Use
 
 | Command | What it does |
 |---|---|
-| `make test` | What CI runs: model tests; lock, design, bench, coverage and mutants at the top; the tile's bench; the tile flow through global placement; the top's synthesis; `signoff run --early` on both levels; the floorplan and scan check with its fault demonstration; the four-state simulation |
-| `make signoff` | Both levels from RTL to GDS (`make layout`), the sign-off command on each level, the own checks (`make own-checks`) and the hand-off views (`make handoff`, under `build/handoff`) |
-| `make tile-place`, `make top-place`, `make top-eco` | The flow per level and stage (see `flow/flow.mk`); `top-eco` is the scripted ECO stage of the routed top, in eight rounds (`TOP_ECO_ROUNDS`), each redone only when its inputs' content changes |
-| `make top-skew-round SKEW_FROM=...` | A clock skew round at the tile ports from a routed top layout: the pairs through the tile ports, flat at both corners, a plan, and an ECO round with delays on the tiles' clock pins and on the top registers that capture from the tiles (round eco6) |
-| `make top-close-round CLOSE_FROM=...` | The closing round (eco7): the skew step held to sign-off's port window, delays on early port registers, large clock buffers in the narrow row segments between the SRAMs moved onto their supply straps, a stronger driver or a buffer for a slew pin on a net across a tile |
-| `make signoff TOP_FLOW=single` | The same with the single-pass top flow (flow variant `single`: grid rules for the SRAM channels and the die edge, 10% repair margins, the clock balance step after the tree, then two ECO rounds, `single_eco` of kind final and `single_hold`); not yet signed off (run 23) |
-| `make top-final-round FINAL_FROM=...` | The single-pass flow's final round: the closing round's steps without the move of clock buffers, and the hold round's step, in one round |
-| `make top-hold-round HOLD_FROM=...` | The hold round (eco8): delays ahead of the top endpoints whose hold at FF, flat with the tiles' netlists and parasitics, is under 5 ps |
+| `make test` | What CI runs, in three lanes with fixed thread counts: model tests; lock, design, bench, coverage and mutants at the top; the tile's bench; the tile flow through global placement; the top's synthesis; `signoff run --early` on both levels; the floorplan and scan check with its fault demonstration; the four-state simulation |
+| `make signoff` | Both levels from RTL to GDS (the tile first, then the top while the tile's sign-off and own checks run beside it), the sign-off command on each level, the own checks, the hand-off set and its two checks |
+| `make tile-place`, `make top-place`, `make top-eco` | The flow per level and stage (see `flow/flow.mk`); `top-eco` is the scripted ECO stage of the routed top (`TOP_ECO_ROUNDS`), each round redone only when its inputs' content changes |
+| `make top-final-round FINAL_FROM=...` | The ECO stage's first round: slew on nets across a tile, the clock skew step at the tile ports held to sign-off's port window, delays on early port registers and the hold step on flat timing |
+| `make top-hold-round HOLD_FROM=...` | The ECO stage's second round: delays ahead of the top endpoints whose hold at FF, flat with the tiles' netlists and parasitics, is under 5 ps |
+| `make signoff TOP_FLOW=rounds` | The earlier top flow (variant `base`, eight ECO rounds to `eco8`, runs 16 to 20), kept for reference |
+| `make handoff`, `make handoff-sdc-check`, `make handoff-check` | The hand-off set and its checks (above) |
+| `make pictures` | The floorplan and routed pictures in `runs/` from the final layouts |
 | `make check-floorplan LEVEL=...` | The layout, floorplan and scan target check on a database |
 | `make scan-shift LEVEL=...`, `make flat-timing`, `make clock-check` | Scan shift through every chain, flat timing across the levels, clock trees; each has a `-fault` target |
 | `make xcheck` | The four-state simulation: no control output unknown after reset |
@@ -166,7 +167,8 @@ Verilator 5, Icarus Verilog 12 or later, KLayout and Python 3.11 with pytest. `.
 
 ## Where things are
 
-`rtl/` (one module per file), `tb/` (the bench and the SRAM model), `model/` (reference model and its
-tests), `tests/cases/` (generated bench cases), `constraints/`, `flow/` (ORFS configuration and the
-project's hooks), `signoff/` (sign-off configuration, locked limits, pending list, own checks),
-`designs/`, `doc/` (specification, interface, design review), `runs/` (run table, records, pictures).
+`rtl/` (one module per file), `tb/` (the testbench and the SRAM model), `model/` (reference model and
+its tests), `tests/cases/` (generated testbench cases), `constraints/`, `flow/` (ORFS configuration,
+the project's hooks and the hand-off scripts), `signoff/` (sign-off configuration, locked limits,
+pending list, own checks), `designs/`, `doc/` (specification, interface, integration notes, design
+review), `runs/` (run table, records, pictures).
