@@ -10,8 +10,9 @@ LEVELS := fec_tile fec_top
 TILE_RESULTS := build/fec_tile/results/asap7/fec_tile/base
 # The top's flow: "single" (the default) builds the tree, the grid rules and the repair
 # margins into the stages that cause them, routes the top once and leaves the scripted
-# ECO stage two rounds (flow variant "single", its rounds "single_eco" and
-# "single_hold"); "rounds" is the earlier flow, which routes the top once and mends it
+# ECO stage two rounds of the same kind, each planned from flat timing of the layout
+# before it (flow variant "single", its rounds "single_eco" and "single_hold");
+# "rounds" is the earlier flow, which routes the top once and mends it
 # in eight rounds of the ECO stage (variant "base", last round "eco8").
 TOP_FLOW ?= single
 TOP_VARIANT := $(if $(filter single,$(TOP_FLOW)),single,base)

@@ -86,13 +86,28 @@ top-route:
 top-finish:
 	$(ORFS_TOP) finish
 
+# The top's views: the abstract from a flow session (flow/scripts/views.tcl), and the
+# Liberty view of each corner from flat timing of the routed block, the tiles as
+# netlists with their parasitics (flow/scripts/views_flat.tcl), three sessions side by
+# side at two threads each.
 TOP_VIEW_SOURCE ?= 6_final
 TOP_VIEW_VARIANT ?= $(notdir $(TOP_FINAL))
+TOP_VIEW_DIR = $(TOP_RESULTS_ROOT)/$(TOP_VIEW_VARIANT)
+TOP_VIEW_LOGS = build/fec_top/logs/asap7/fec_top/$(TOP_VIEW_VARIANT)
 top-views:
-	for corner in slow fast typ; do \
-	  $(ORFS_TOP) FLOW_VARIANT=$(TOP_VIEW_VARIANT) run RUN_SCRIPT=flow/scripts/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
-	    CORNERS=$$corner VIEW_CORNER=$$corner VIEW_SOURCE=$(TOP_VIEW_SOURCE) || exit 1; \
-	done
+	$(ORFS_TOP) FLOW_VARIANT=$(TOP_VIEW_VARIANT) run RUN_SCRIPT=flow/scripts/views.tcl RUN_LOG_NAME_STEM=views_abstract \
+	  CORNERS=slow VIEW_CORNER=slow VIEW_SOURCE=$(TOP_VIEW_SOURCE) VIEW_ABSTRACT_ONLY=1
+	mkdir -p $(TOP_VIEW_LOGS); \
+	for corner in slow typ fast; do \
+	  LEVEL=fec_top SIGNOFF_MODE=flow CORNER=$$corner SDC=constraints/fec_top.sdc \
+	    TILE_NETLIST=$(TILE_RESULTS)/6_final.v TILE_SPEF=$(TILE_RESULTS)/6_final.spef \
+	    TOP_NETLIST=$(TOP_VIEW_DIR)/$(TOP_VIEW_SOURCE).v TOP_SPEF=$(TOP_VIEW_DIR)/$(TOP_VIEW_SOURCE).spef \
+	    TILE_COPIES="$(foreach copy,0 1 2 3 4 5 6 7,g_tile[$(copy)].u_tile)" VIEW_LIB=$(TOP_VIEW_DIR)/fec_top_$$corner.lib \
+	    sta -no_splash -exit -threads 2 flow/scripts/views_flat.tcl > $(TOP_VIEW_LOGS)/views_flat_$$corner.log 2>&1 & \
+	done; \
+	status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
+	tail -n 1 $(TOP_VIEW_LOGS)/views_flat_slow.log $(TOP_VIEW_LOGS)/views_flat_typ.log $(TOP_VIEW_LOGS)/views_flat_fast.log; \
+	[ $$status = 0 ]
 
 # insertion delay and skew of the top's tree, one corner a session
 TOP_CLOCK_SOURCE ?= 4_cts
@@ -152,7 +167,15 @@ TOP_ECO_LOGS = build/fec_top/logs/asap7/fec_top/$(TOP_VARIANT)
 # usual round
 TOP_ECO_ROUNDS_rounds = eco,0,5,base eco2,5,5,eco eco3,5,10,eco2 eco4,10,10,eco3 eco5,10,10,eco4 \
   eco6,10,10,eco5,skew eco7,10,10,eco6,close eco8,10,10,eco7,hold
-TOP_ECO_ROUNDS_single = single_eco,10,10,single,final single_hold,10,10,single_eco,hold
+# The single-pass flow's ECO stage is two rounds of the final kind, each planned from
+# flat timing of the layout before it. The round's session times the tiles through
+# their views with the clock wires estimated from the placement, which made the first
+# round's delays on the tiles' clock pins look 45 to 53 ps long where they moved the
+# tiles' registers by 19 ps flat; run 24 then ended with 198 register pairs more than
+# 30 ps late at SS (runs/24). The second round ("single_hold", once a hold round only)
+# plans again from the first round's routed layout and puts what is left ahead of the
+# pins, where the first round's buffers keep the slew at the tile sharp.
+TOP_ECO_ROUNDS_single = single_eco,10,10,single,final single_hold,10,10,single_eco,final
 TOP_ECO_ROUNDS ?= $(TOP_ECO_ROUNDS_$(TOP_FLOW))
 TOP_ECO_LAST = $(firstword $(subst $(comma), ,$(lastword $(TOP_ECO_ROUNDS))))
 # rounds that write a GDS: the last, and the rounds that were the last when they were
@@ -284,12 +307,16 @@ top-close-round:
 	  ECO_EXTRA="$(TOP_SKEW_SETTINGS) $(TOP_CLOSE_SETTINGS) ECO_SKEW_PLAN=$(TOP_RESULTS_ROOT)/$(CLOSE_FROM).skew_plan/plan.tsv" \
 	  ECO_EXTRA_FILES="$(TOP_CLOSE_SCRIPTS) $(TOP_SKEW_SCRIPTS) $(TOP_RESULTS_ROOT)/$(CLOSE_FROM).skew_plan/plan.tsv"
 
-# Hold round (flow/scripts/fec_top_hold.tcl): the top endpoints whose hold slack at FF,
-# flat with the tiles' netlists and parasitics in the function mode, is under
-# ECO_HOLD_TARGET ps (flow/scripts/hold_ends.tcl), and an ECO round that puts buffers
+# Hold round (flow/scripts/fec_top_hold.tcl): the top endpoints whose hold slack at SS
+# or at FF, flat with the tiles' netlists and parasitics in the function mode, is under
+# ECO_HOLD_TARGET ps (flow/scripts/hold_ends.tcl, a session for each corner; an endpoint
+# listed at both corners keeps its worse slack), and an ECO round that puts buffers
 # (ECO_HOLD_BUFFER, at most ECO_HOLD_MAX_STAGES) ahead of each until its hold slack in
 # the round's session has grown by what it lacks flat. In TOP_ECO_ROUNDS as kind
-# "hold". The plan is made again only when the content of its inputs changes.
+# "hold". The plan is made again only when the content of its inputs changes. Planned
+# from FF alone, run 24 ended with flat hold at SS -4.2 ps on
+# u_back.u_select.sample_weight[21] (runs/24): the tile's Liberty view has one
+# clock-to-output arc, so the round's session did not see it.
 HOLD_ROUND ?= hold
 HOLD_FROM ?= $(TOP_VIEW_VARIANT)
 HOLD_SLEW ?= 10
@@ -299,7 +326,7 @@ HOLD_TARGET = 5
 TOP_HOLD_SETTINGS = ECO_HOLD_TARGET=$(HOLD_TARGET) ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_R ECO_HOLD_MAX_STAGES=4 ECO_HOLD_MARGIN=5
 TOP_HOLD_SCRIPTS = flow/scripts/fec_top_hold_round.tcl flow/scripts/fec_top_hold.tcl flow/scripts/fec_top_skew.tcl
 HOLD_PLAN_FILES = $(TILE_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.spef constraints/fec_top.sdc \
-  flow/scripts/hold_ends.tcl signoff/scripts/flat_timing.tcl
+  flow/scripts/hold_ends.tcl flow/scripts/hold_plan_merge.py signoff/scripts/flat_timing.tcl
 
 .PHONY: top-hold-plan top-hold-round
 top-hold-plan:
@@ -308,12 +335,16 @@ top-hold-plan:
 	if [ -f $$plan/plan.tsv ] && [ "$$sum" = "$$(cat $$plan/inputs.sha256 2>/dev/null)" ]; then \
 	  echo "top-hold-plan: inputs unchanged since $$plan was made"; exit 0; fi; \
 	rm -f $$plan/inputs.sha256; \
-	LEVEL=fec_top SIGNOFF_MODE=func CORNER=fast SDC=constraints/fec_top.sdc \
-	  TILE_NETLIST=$(TILE_RESULTS)/6_final.v TILE_SPEF=$(TILE_RESULTS)/6_final.spef \
-	  TOP_NETLIST=$$source/6_final.v TOP_SPEF=$$source/6_final.spef \
-	  TILE_COPIES="$(foreach copy,0 1 2 3 4 5 6 7,g_tile[$(copy)].u_tile)" HOLD_TARGET=$(HOLD_TARGET) HOLD_OUT=$$plan/plan.tsv \
-	  sta -no_splash -exit -threads 2 flow/scripts/hold_ends.tcl > $$plan/ends.fast.log 2>&1 || { tail -n 5 $$plan/ends.fast.log; exit 1; }; \
-	tail -n 1 $$plan/ends.fast.log; \
+	for corner in slow fast; do \
+	  LEVEL=fec_top SIGNOFF_MODE=func CORNER=$$corner SDC=constraints/fec_top.sdc \
+	    TILE_NETLIST=$(TILE_RESULTS)/6_final.v TILE_SPEF=$(TILE_RESULTS)/6_final.spef \
+	    TOP_NETLIST=$$source/6_final.v TOP_SPEF=$$source/6_final.spef \
+	    TILE_COPIES="$(foreach copy,0 1 2 3 4 5 6 7,g_tile[$(copy)].u_tile)" HOLD_TARGET=$(HOLD_TARGET) HOLD_OUT=$$plan/plan.$$corner.tsv \
+	    sta -no_splash -exit -threads 2 flow/scripts/hold_ends.tcl > $$plan/ends.$$corner.log 2>&1 & \
+	done; \
+	status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
+	tail -n 1 $$plan/ends.slow.log $$plan/ends.fast.log; [ $$status = 0 ] || exit 1; \
+	$(PYTHON) flow/scripts/hold_plan_merge.py $$plan/plan.slow.tsv $$plan/plan.fast.tsv $$plan/plan.tsv || exit 1; \
 	echo "$$sum" > $$plan/inputs.sha256
 
 top-hold-round: top-hold-plan

@@ -8,7 +8,8 @@
 # u_back.u_select.capture[55] and eight more endpoints missed hold at FF by up to 6.0 ps
 # flat, where the round's session had read +6.5 ps (runs/20). The plan
 # (ECO_HOLD_PLAN, flow/scripts/hold_ends.tcl) lists each top endpoint whose flat hold
-# slack at FF is under ECO_HOLD_TARGET (ps), with that slack. Here each gets buffers
+# slack at SS or at FF is under ECO_HOLD_TARGET (ps), with the worse of its slacks.
+# Planned from FF alone, run 24 ended with flat hold at SS -4.2 ps (runs/24). Here each gets buffers
 # ahead of it, one at a time (ECO_HOLD_BUFFER, at most ECO_HOLD_MAX_STAGES), until its
 # hold slack in this session has grown by what it lacks flat, or until its setup slack
 # would fall under ECO_SETUP_MARGIN. Moves are measured with every net estimated from
@@ -40,7 +41,7 @@ proc hold_step {} {
     }
   }
   set plan [hold_plan_read $::env(ECO_HOLD_PLAN)]
-  utl::info FLW 991 "hold: [llength $plan] endpoints under $::env(ECO_HOLD_TARGET) ps of flat hold slack at FF"
+  utl::info FLW 991 "hold: [llength $plan] endpoints under $::env(ECO_HOLD_TARGET) ps of flat hold slack at SS or FF"
   if {![llength $plan]} {
     return
   }

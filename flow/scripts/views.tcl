@@ -21,50 +21,58 @@ if {[file exists $spef]} {
   estimate_parasitics -placement
 }
 
-# write_timing_model includes the source latency in the model
-set_clock_latency -source 0 [all_clocks]
-set lib_file $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$::env(VIEW_CORNER).lib
-write_timing_model $lib_file
+# The Liberty view of the corner. The top's are written flat instead
+# (flow/scripts/views_flat.tcl), and its session writes only the abstract
+# (VIEW_ABSTRACT_ONLY).
+proc write_views_lib {} {
+  # write_timing_model includes the source latency in the model
+  set_clock_latency -source 0 [all_clocks]
+  set lib_file $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$::env(VIEW_CORNER).lib
+  write_timing_model $lib_file
 
-# This OpenSTA writes a clock's max_clock_tree_path without the tree inside a hardened
-# block when that block is the latest sink, which puts it below the min at the top.
-# Both paths are written again from the latency report with internal latency, derates
-# off as in the model; a path that already agrees within 0.01 ps is left as written.
-unset_timing_derate
-set file [open $lib_file]
-set lib [read $file]
-close $file
-set rewritten 0
-foreach clock [all_clocks] {
-  set port [get_full_name [lindex [get_property $clock sources] 0]]
-  sta::redirect_string_begin
-  report_clock_latency -clock [get_name $clock] -include_internal_latency -digits 5
-  set text [sta::redirect_string_end]
-  foreach transition {rise fall} {
-    set pattern [format {%s -> %s\n.*?\n\s*(\S+)\s+(\S+) latency\n} $transition $transition]
-    if {![regexp $pattern $text -> min max]} {
-      error "views: no $transition latency for [get_name $clock] in the latency report"
-    }
-    foreach side {min max} {
-      set pattern [format {(pin\("%s"\) \{.*?timing_sense : positive_unate;\s+timing_type : %s_clock_tree_path;.*?cell_%s\(scalar\) \{\s+values\(")([^"]+)(")} \
-        $port $side $transition]
-      if {![regexp -indices $pattern $lib -> head value tail]} {
-        error "views: no $side clock tree path of $port in $lib_file"
+  # This OpenSTA writes a clock's max_clock_tree_path without the tree inside a hardened
+  # block when that block is the latest sink, which puts it below the min at the top.
+  # Both paths are written again from the latency report with internal latency, derates
+  # off as in the model; a path that already agrees within 0.01 ps is left as written.
+  unset_timing_derate
+  set file [open $lib_file]
+  set lib [read $file]
+  close $file
+  set rewritten 0
+  foreach clock [all_clocks] {
+    set port [get_full_name [lindex [get_property $clock sources] 0]]
+    sta::redirect_string_begin
+    report_clock_latency -clock [get_name $clock] -include_internal_latency -digits 5
+    set text [sta::redirect_string_end]
+    foreach transition {rise fall} {
+      set pattern [format {%s -> %s\n.*?\n\s*(\S+)\s+(\S+) latency\n} $transition $transition]
+      if {![regexp $pattern $text -> min max]} {
+        error "views: no $transition latency for [get_name $clock] in the latency report"
       }
-      set written [string range $lib {*}$value]
-      set measured [set $side]
-      if {abs($written - $measured) > 0.01} {
-        puts "views: $port ${side}_clock_tree_path $transition $written -> $measured"
-        set lib [string replace $lib {*}$value [format %.5f $measured]]
-        incr rewritten
+      foreach side {min max} {
+        set pattern [format {(pin\("%s"\) \{.*?timing_sense : positive_unate;\s+timing_type : %s_clock_tree_path;.*?cell_%s\(scalar\) \{\s+values\(")([^"]+)(")} \
+          $port $side $transition]
+        if {![regexp -indices $pattern $lib -> head value tail]} {
+          error "views: no $side clock tree path of $port in $lib_file"
+        }
+        set written [string range $lib {*}$value]
+        set measured [set $side]
+        if {abs($written - $measured) > 0.01} {
+          puts "views: $port ${side}_clock_tree_path $transition $written -> $measured"
+          set lib [string replace $lib {*}$value [format %.5f $measured]]
+          incr rewritten
+        }
       }
     }
   }
+  if {$rewritten} {
+    set file [open $lib_file w]
+    puts -nonewline $file $lib
+    close $file
+  }
 }
-if {$rewritten} {
-  set file [open $lib_file w]
-  puts -nonewline $file $lib
-  close $file
+if {!([info exists ::env(VIEW_ABSTRACT_ONLY)] && $::env(VIEW_ABSTRACT_ONLY) eq "1")} {
+  write_views_lib
 }
 if {$::env(VIEW_CORNER) eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef

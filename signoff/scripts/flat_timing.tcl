@@ -56,17 +56,20 @@ set mode [setting SIGNOFF_MODE]
 set sdc [setting SDC]
 set tile_netlist [setting TILE_NETLIST]
 set tile_spef [setting TILE_SPEF]
-if {$level ni {fec_tile fec_top} || $corner ni {slow fast} || $mode ni {func shift}} {
-  puts "FAIL read         LEVEL, CORNER or SIGNOFF_MODE is not one of fec_tile fec_top, slow fast, func shift"
+# The typical corner and the flow's mode ("flow": the constraints read with no mode, as
+# the flow reads them, scan_en and test_mode free) serve the top's timing views
+# (flow/scripts/views_flat.tcl), which are written from this loading.
+if {$level ni {fec_tile fec_top} || $corner ni {slow fast typ} || $mode ni {func shift flow}} {
+  puts "FAIL read         LEVEL, CORNER or SIGNOFF_MODE is not one of fec_tile fec_top, slow fast typ, func shift flow"
   exit 1
 }
 puts "$level $mode $corner"
 
 # inputs
 # The kit's NLDM views of the three flavours at the corner, as the platform lists them.
-# The SRAM has one view, which stands in at both corners.
+# The SRAM has one view, which stands in at every corner.
 set kit $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-set process [dict get {slow SS fast FF} $corner]
+set process [dict get {slow SS fast FF typ TT} $corner]
 set libraries {}
 foreach flavour {L R SL} {
   foreach {group stamp} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
@@ -248,7 +251,13 @@ if {$level eq "fec_top"} {
     return $own
   }
 }
+if {$mode eq "flow"} {
+  unset ::env(SIGNOFF_MODE)
+}
 set status [catch {capture {read_sdc $sdc}} text]
+if {$mode eq "flow"} {
+  set ::env(SIGNOFF_MODE) flow
+}
 if {$level eq "fec_top"} {
   rename ::sta::all_registers {}
   rename ::sta::all_registers_flat ::sta::all_registers

@@ -158,11 +158,12 @@ block must allow for:
   outputs is timed with the same delay as setup; the output hold differences below
   are therefore listed and not held to the limit, and the level above must keep them
   as margin
-- the tiles as routed, because the model is written with the tiles timed through their
-  own Liberty views
 
-The typical corner is checked for its ports only, as flat timing runs at the slow and
-fast corners.
+The model is written from flat timing of the routed block, the tiles as netlists with
+their parasitics, with the flow's constraints (flow/scripts/views_flat.tcl).
+
+The typical corner is checked for its ports only, as the own checks' flat timing runs
+at the slow and fast corners.
 """
 
 
