@@ -80,7 +80,7 @@ that covers it, with its state on the last runs.
      - The bus budgets left about 375 ps and 325 ps for the wire, not 390 ps.
      - low
      - Figures corrected.
-     - Run: signed-off timing of the ``bus_in`` and ``bus_out`` paths at SS. Closed: on the routed top after its ECO stage, sign-off's setup and port budget items pass at SS, and flat timing meets setup by 4.8 ps (run 16); on the signed-off top (fifth ECO round) sign-off's setup slack is +8.4 ps and flat timing's +7.4 ps at SS (run 18). The routed layout before the ECO missed by 45.3 ps on repeaters sized for placement estimates. The top rebuilt from a clean checkout after the same five rounds meets setup at SS by 11.4 ps in sign-off (run 19), where other checks fail it; after its eighth ECO round it is signed off, with setup at SS +10.2 ps in sign-off and in flat timing (run 20).
+     - Run: signed-off timing of the ``bus_in`` and ``bus_out`` paths at SS. Closed: on the routed top after its ECO stage, sign-off's setup and port budget items pass at SS, and flat timing meets setup by 4.8 ps (run 16); on the signed-off top (fifth ECO round) sign-off's setup slack is +8.4 ps and flat timing's +7.4 ps at SS (run 18). The routed layout before the ECO missed by 45.3 ps on repeaters sized for placement estimates. The top rebuilt from a clean checkout after the same five rounds meets setup at SS by 11.4 ps in sign-off (run 19), where other checks fail it; after its eighth ECO round it is signed off, with setup at SS +10.2 ps in sign-off and in flat timing (run 20). The single-pass flow rebuilt from an empty build folder with its two planned ECO rounds meets setup at SS by 2.8 ps in sign-off and in flat timing (run 27), short of the project's +10 ps aim; that path runs inside the front end (``u_front.u_ingress.beat_last`` to ``u_front.u_syndrome.term_q[280]``), and the bus paths' worst item is output setup at SS, +26.0 ps to ``bus_out[436]``.
    * - R11
      - Selection and readout cannot finish by E+136 with flop-to-flop crossings both ways.
      - low

@@ -438,8 +438,8 @@ size check does.
      - 7,572
 
 The tile's counts come from the flow's synthesis, which keeps every module of the tile (run 13, and the
-same count in the clean rebuild of run 20). The top's come from the flow's flat synthesis in the clean
-rebuild of run 20. Both are on the RTL of ea90bc9 with the codeword buffer's read select of 037072f.
+same count in the rebuilds from an empty build folder of runs 20, 24 and 27). The top's come from the
+flow's flat synthesis in the same rebuilds. Both are on the RTL of ea90bc9 with the codeword buffer's read select of 037072f.
 With its eight tiles the block has 327,681 cells at synthesis, or 301,188 logic cells, against the
 requirements' 226,000 placed cells.
 
@@ -562,7 +562,7 @@ top, twice each level's estimate, and were set before the first synthesis. Sign-
 them as the planned size and passes a synthesized netlist of at most 1.5 times that many logic cells, so
 its ceilings are 78,000 for the tile and 54,000 for the top's own logic. The top's ceiling therefore
 follows from the specification's 36,000, and the top's flat count is checked against it with 1,084
-cells to spare. Cells inside the tiles are not counted at the top. In the sign-off reports of run 20 the
+cells to spare. Cells inside the tiles are not counted at the top. In the sign-off reports of runs 20 and 27 the
 check's ``cells`` item reads ``31034 cells (at most 78000), buffers and ties aside; 52000 planned`` for
 the tile and ``52916 cells (at most 54000), buffers and ties aside; 36000 planned`` for the top. The
 lock keeps these values, so they stay apart from the corrected planned sizes above.

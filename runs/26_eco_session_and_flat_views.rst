@@ -1,10 +1,11 @@
 The three own checks that failed on run 24, traced on its layout
-===============================================================
+================================================================
 
 Run: sessions on the build of run 24 (a clone of 6cad1a2 with an empty build folder, runs/24),
 each reading its routed databases and extractions, with the scripts of commit e05aab2. Run
-24's layouts were left as they were; the round tried at the end wrote a layout of its own. The three own checks that failed there were flat hold at SS, the own clock
-check at the tile ports, and the read-back of the block's timing views.
+24's layouts were left as they were; the round tried at the end wrote a layout of its own.
+The three own checks that failed there were flat hold at SS, the own clock check at the tile
+ports, and the read-back of the block's timing views.
 
 Flat hold at SS (-4.2 ps)
 -------------------------

@@ -46,3 +46,5 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,util_pct,cells,
 24_single_hold,2026-12-26,fec_top,6_final,2.8,0,5.0,0,0,10144,70.9,70087,6cad1a2,"SIGNOFF PASS fec_top, 29 passed; port skew 30.9 ps SS; tree skew 122.2 ps; latency 469.0/300.7 ps; slew 319.8 ps of 320; IR 1.742%; 199.8 mW; flat hold at SS -4.2 ps (own check fails); wall 16893 s to the failing own check"
 25_tile_bufx16f,2026-12-26,fec_tile,6_final,8.3,0,5.9,0,0,4861,57.6,34567,4179189,"tile tree BUFx16f without dummy loads, routed: mean arrival 181.7/111.8 ps (run 24: 197.6/124.4), 1438 hold buffers, 12.19 mW; sign-off fails record only (power moved); not applied"
 26_single_hold2,2026-12-27,fec_top,6_final,2.8,0,3.8,0,,,,,e05aab2,"second ECO round of the final kind from run 24's first round, planned from its flat timing: tiles 0 and 4 delayed 22.3 ps at SS in the session, 21.3 ps flat; own clock check passes (22.5 ps SS, 25.7 ps FF), flat hold +8.9 SS and +3.8 FF, read-back passes with views written flat; figures are flat timing (sign-off not run)"
+27_single_eco,2026-12-27,fec_top,6_final,0.1,0,2.5,0,0,,,,e05aab2,"first ECO round, as run 24's (flow report): 55 cross-tile drivers to BUFx24, 16 slew splits, tiles 0 2 4 7 and 268 capture registers delayed, 4 hold delays (plan: 0 at SS, 4 at FF); one DRT-1231 retry"
+27_single_hold,2026-12-27,fec_top,6_final,2.8,0,5.0,0,0,10144,70.9,70093,e05aab2,"SIGNOFF PASS fec_top, 29 passed; second round of the final kind planned from flat timing: tiles 0 and 4 delayed 22.3 ps at SS, 26 hold delays (6 at SS, 20 at FF); own checks pass: clock pairs 22.5/25.7 ps, flat hold +8.9 SS and +3.8 FF; port skew 30.9 ps SS; slew 319.7 ps; IR 1.742%; 199.8 mW"
