@@ -9,25 +9,22 @@ levels: `fec_tile`, hardened once and placed eight times, and `fec_top`.
 
 ![fec_top floorplan](runs/fec_top_floorplan.png)
 
-The block on its 594 x 204.66 um die, from the layout of run 24: the eight tiles (teal) in two rows,
+The block on its 594 x 204.66 um die, from the layout of run 27: the eight tiles (teal) in two rows,
 the six SRAMs (amber) and the top's own cells (red) in the band between them. The routed pictures
 are `runs/fec_top_routed.png` and `runs/fec_tile_routed.png`.
 
-**Status: both levels pass sign-off from an empty build folder, and the design is not yet signed
-off.** `make signoff` in a fresh clone of commit 6cad1a2 with an empty build folder (run 24) gave
-SIGNOFF PASS fec_tile (27 checks passed; `--release` passes too) and SIGNOFF PASS fec_top (29 checks
-passed) on the single-pass top flow, which routes the top once and mends it in one scripted ECO
-stage of two rounds. It then stopped in the project's own checks after 4 h 41 min: flat timing
-across the levels misses hold at SS by 4.2 ps on `u_back.u_select.sample_weight[21]` (and by 0.2 ps
-on bit 20), paths from tile 2's `res_weight` where sign-off, which times the tiles by their Liberty
-views, reads +12.2 ps. The tile's view has one clock-to-output arc a pin, the late one, and the ECO
-stage's hold round judges flat hold at FF only. The own checks that came after it in the run and the
-hand-off set were run afterwards on the same build at commit 4179189: the top's scan shift passes through all 17 chains, and the clock check fails
-too, with 198 of 3,200 register pairs through the tile ports launched more than 30 ps after their
-capture at SS (worst 42.1 ps, into tiles 0 and 4) and 2 at FF (30.4 ps). The hand-off set was
-built, its SDC check passes, and the read-back of its views fails on one item (setup from `scan_en`
-reads 25.3 ps better in the block's Liberty than in flat timing, against a limit of 25 ps). Every
-open item, with its figure, is in `signoff/pending` and under Open.
+**Status: release 1.0, signed off.** `make signoff NUM_CORES=12 SIGNOFF_JOBS=12` in a fresh clone of commit e05aab2
+with an empty build folder (run 27) ran uninterrupted for 6 h 13 min (22,353 s, 00:05 to 06:18 UTC). It gave SIGNOFF PASS fec_tile (27
+checks passed) and SIGNOFF PASS fec_top (29 checks passed) on the single-pass top flow, which routes the
+top once and mends it in one scripted ECO stage of two rounds, each planned from flat timing of the
+layout before it. Every own check of the project passed on the final layouts of both levels: layout
+and scan targets, scan shift through every chain, flat timing across the levels (setup +2.8 ps at SS,
+hold +3.8 ps at FF and +8.9 ps at SS), the clock check at the tile ports (worst pair 22.5 ps at SS and
+25.7 ps at FF against 30 ps), the four-state simulation, the hand-off SDC check and the read-back of
+the hand-off views. `signoff run --release` on the same build gives SIGNOFF PASS fec_tile (27 passed)
+and SIGNOFF PASS fec_top (29 passed). Release 1.0 is declared on commit e05aab2, run 27, with
+`make signoff` taking 6 h 13 min from an empty build folder. Commits after e05aab2 change only
+records and documents.
 
 The RTL is frozen at commit ea90bc9; a later change to `rtl/` needs a reason from a report, a review
 finding or a failing test. One change since: 037072f, because the four-state simulation could not
@@ -35,32 +32,33 @@ compile the codeword buffer's read select from ea90bc9 on (same function).
 
 ## Targets and results
 
-Every figure below comes from run 24 (`make signoff` from an empty build folder at commit 6cad1a2)
+Every figure below comes from run 27 (`make signoff` from an empty build folder at commit e05aab2)
 unless the row names another run. The records are in `runs/`, the table of runs is `runs/runs.csv`,
 and the sign-off figures of both levels are in `runs/signoff.csv` (written by the sign-off command).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | one codeword per 55 cycles | 55 (`bench_cycles_per_codeword`) | 24 (sign-off bench) |
-| Early retry request | within 5 cycles of the last symbol | 4 | 24 |
-| Results bit-exact against the model | all runs | 15 of 15 bench items at the top, gate-level on the routed layouts | 24 |
-| Mutants | 85% of 30, 70% of 20 | tile 90% and 85%; top 96.7% and 90%; the survivors of run 13 are traced in run 14 | 24, 14 |
-| Coverage | 90% lines and branches | 100% lines and branches | 24 |
-| Core clock, setup at SS | 889 ps, slack >= 0 | tile +18.6 ps; top +2.8 ps (sign-off); the aim of +10 ps at the top is not reached | 24 |
-| Hold at FF | slack >= 0 | tile +5.2 ps; top +5.0 ps (sign-off; +12.2 ps at SS) | 24 |
-| Flat timing across the levels | slack >= 0, every mode and corner | func setup +2.8 ps SS, +113.3 ps FF; hold **-4.2 ps SS** (2 endpoints), +3.8 ps FF; shift setup +337.6 ps SS, hold -4.2 ps SS, +3.8 ps FF | 24 |
-| Tile utilization | 58% | 58.5% routed | 24 (layout check) |
-| Channels between tiles | at most 12 um | 8.12 um | 24 (layout check) |
-| SLVT share | at most 35% per level | tile 27.8%; top 7.1% | 24 |
-| Slice registers | within 1.5 um of their sites | tile 911 and top 1,466 at 0.000 um | 24 |
-| Static IR drop | 3% (tile 1%, top 2%) | tile 0.38%; top 1.742% on VDD, 1.615% on VSS (at tile 2's supply pins) | 24 |
-| Clock trees | sign-off's clock and port rules; own check: launch at most 30 ps after capture across the tile ports | tile: latency 197.6 ps at SS, skew 36.1 ps, port skew 21.6 ps, slew 29.0 ps; top: latency 469.0 ps at SS and 300.7 ps at FF, tree skew 122.2 ps, port skew 30.9 ps at SS (limit 44.45), slew 55.9 ps; own check **fails**: 198 pairs over 30 ps at SS (worst 42.1 ps), 2 at FF (30.4 ps) | 24 |
-| Worst slew | Liberty's 320 ps | top 319.8 ps at SS (`place22000/Y`), under the limit but short of the 5% aim | 24 |
-| Tile cells | about 26,000 (the requirements' estimate); planned about 34,000; size check at most 78,000 logic cells | 33,880 at synthesis, 34,984 placed | 24 |
-| Top cells of its own | about 18,000 (the requirements' estimate); planned about 53,000 logic cells; size check at most 54,000 logic cells | 52,916 logic cells at synthesis, 70,087 placed | 24 |
-| Die | about 3:1; goals 8,860 um2 (tile) and 121,600 um2 (block) | 594 x 204.66 um = 121,568 um2 (2.90:1); tile 132.084 x 66.96 um = 8,844 um2; both goals pass in sign-off | 24 |
-| Power (workload, TT) | - | tile 13.05 mW; top 199.8 mW with its eight tiles (estimate: the SRAMs have a typical view only) | 24 |
-| DRC, LVS, routing | clean | both levels: sign-off drc, lvs and routing pass, 0 router markers | 24 |
+| Throughput | one codeword per 55 cycles | 55 (`bench_cycles_per_codeword`) | 27 (sign-off bench) |
+| Early retry request | within 5 cycles of the last symbol | 4 | 27 |
+| Results bit-exact against the model | all runs | 15 of 15 bench items at the top, gate-level on the routed layouts | 27 |
+| Mutants | 85% of 30, 70% of 20 | tile 90% and 85%; top 96.7% and 90%; the survivors of run 13 are traced in run 14 | 27, 14 |
+| Coverage | 90% lines and branches | 100% lines and branches | 27 |
+| Core clock, setup at SS | 889 ps, slack >= 0 | tile +18.6 ps; top +2.8 ps (sign-off and flat); the aim of +10 ps at the top is not reached | 27 |
+| Hold at FF | slack >= 0 | tile +5.2 ps; top +5.0 ps (sign-off; +13.7 ps at SS) | 27 |
+| Flat timing across the levels | slack >= 0, every mode and corner | func setup +2.8 ps SS, +113.4 ps FF; hold +8.9 ps SS, +3.8 ps FF; shift setup +337.6 ps SS, +533.8 ps FF, hold +8.9 ps SS, +3.8 ps FF | 27 |
+| Tile utilization | 58% | 58.5% routed | 27 (layout check) |
+| Channels between tiles | at most 12 um | 8.12 um | 27 (layout check) |
+| SLVT share | at most 35% per level | tile 27.8%; top 7.1% | 27 |
+| Slice registers | within 1.5 um of their sites | tile 911 and top 1,466 at 0.000 um | 27 |
+| Static IR drop | 3% (tile 1%, top 2%) | tile 0.38%; top 1.742% (12.2 mV) | 27 |
+| Clock trees | sign-off's clock and port rules; own check: launch at most 30 ps after capture across the tile ports | tile: latency 197.6 ps at SS, skew 36.1 ps, port skew 21.6 ps, slew 29.0 ps; top: latency 469.0 ps at SS and 300.7 ps at FF, tree skew 122.2 ps, port skew 30.9 ps at SS (window 44.45 ps) and 22.3 ps at FF, clock slew 55.9 ps; own check: passes, 0 of 3,200 pairs over 30 ps, worst 22.5 ps at SS and 25.7 ps at FF | 27 |
+| Worst slew | Liberty's 320 ps | top 319.7 ps at SS (`place22512/Y`), under the limit but short of the 5% aim | 27 |
+| Tile cells | about 26,000 (the requirements' estimate); planned about 34,000; size check at most 78,000 logic cells | 33,880 at synthesis, 34,984 placed | 27 |
+| Top cells of its own | about 18,000 (the requirements' estimate); planned about 53,000 logic cells; size check at most 54,000 logic cells | 52,916 logic cells at synthesis, 70,093 placed | 27 |
+| Die | about 3:1; goals 8,860 um2 (tile) and 121,600 um2 (block) | 594 x 204.66 um = 121,568 um2 (2.90:1); tile 132.084 x 66.96 um = 8,844 um2; both goals pass in sign-off | 27 |
+| Power (workload, TT) | - | tile 13.05 mW; top 199.8 mW with its eight tiles (estimate: the SRAMs have a typical view only) | 27 |
+| DRC, LVS, routing | clean | both levels: sign-off drc, lvs and routing pass, 0 router markers | 27 |
+| Hand-off views read back | the block's Liberty within 25 ps of flat timing at every port (the project's limit) | passes: every input agrees to 0.0 ps at SS and FF; output setup reads up to 15.1 ps pessimistic; output hold is listed (up to 38.7 ps optimistic at SS, 22.2 ps at FF) | 27 |
 
 ## Closed and open
 
@@ -70,59 +68,60 @@ Closed:
 - Reference model with 81 unit tests, generated cases, the RTL at `CHIEN_PAR` = 10 (frozen), the
   self-checking testbench with its runs.
 - `fec_tile` from RTL to GDS and its views: SIGNOFF PASS with every check, and `signoff run
-  --release` passes on the same build (run 24); its own checks pass (layout and scan targets, scan
+  --release` passes on the same build (run 27); its own checks pass (layout and scan targets, scan
   shift through both chains, four-state simulation).
+- Release 1.0: commit e05aab2, run 27 (`make signoff` from an empty build folder, 6 h 13 min), with
+  `signoff run --release` passing at both levels on its build.
 - `fec_top` on eight copies of the tile and six SRAMs by the single-pass flow: SIGNOFF PASS with 29
-  checks passed (run 24, from an empty build folder). The flow builds the SRAM channel grid rules and
+  checks passed (run 27, from an empty build folder), and `--release` passes on the same build. The flow builds the SRAM channel grid rules and
   taps at the floorplan, repairs with 10% slew and capacitance margins at placement and global route,
   lifts the channel blockages while the tree is built and balances the clock gates and the tiles'
-  clock pins after it, and leaves the ECO stage two rounds (`single_eco`, `single_hold`). The
-  layout and scan target check passes on its layout.
+  clock pins after it, and leaves the ECO stage two rounds of one kind (`single_eco`, `single_hold`),
+  each planned from flat timing of the layout before it at SS and FF. Its own checks pass (run 27).
 - The earlier top flow (`TOP_FLOW=rounds`, eight ECO rounds, eco8) passed sign-off and every own
   check in a clean checkout brought forward between runs (run 20); it is kept for reference.
 - The project's own checks, each with a fault demonstration: layout and scan targets, scan shift
   simulation of every chain, flat timing across the hierarchy in `sta`, the clock check, the
   four-state simulation, the hand-off SDC comparison and the views' read-back.
-- The hand-off set (`make handoff`), built from run 24's layouts at 4179189, and its SDC check,
-  which passes (below). Its read-back is under Open.
+- The hand-off set (`make handoff`), built by run 27, with its SDC check and the read-back of its
+  views (below). The block's Liberty views are written from flat timing of the routed block (runs/26).
 - The flow's final report agrees with sign-off (runs/21), and each level's Liberty gets its clock tree
-  paths from the latency report with the tiles' internal latency (f99483c).
-- CI (`.ci/run`, `make test`) in three lanes: the landing check of 3097d72 measured 757 s.
+  paths from the latency report with internal latency (f99483c).
+- CI (`.ci/run`, `make test`) in three lanes: the landing check of 48fe903 measured 923 s.
 - The specification's Sizes section with the corrected planned sizes by unit.
 
 Open:
-- Flat hold at SS on run 24's top (`flat_hold_ss` in `signoff/pending`): -4.2 ps on
-  `u_back.u_select.sample_weight[21]`, -0.2 ps on bit 20, both from tile 2. The hold round must judge
-  flat hold at SS as well as FF; not yet done, so no uninterrupted `make signoff` has passed every
-  own check.
-- The own clock check on run 24's top (`clock_pairs` in `signoff/pending`): 198 pairs over 30 ps at
-  SS, worst 42.1 ps from `u_front.u_walk.disp_syn[166]` into tile 4, and 2 at FF. The ECO stage's
-  skew step had predicted a worst pair of 24.5 ps at SS, so its prediction does not hold through
-  the rounds' routing; not yet traced.
-- Margins not reached on run 24 (the aims are the project's, beyond the specification's limits):
-  setup +2.8 ps at SS against +10 ps, flat hold +3.8 ps at FF against +5 ps, worst slew 319.8 ps
-  against 304 ps (5% under 320). Port skew (30.9 ps, 13.5 ps inside the window) and IR drop (1.742%)
-  meet theirs.
+- The uninterrupted `make signoff` of run 27 took 6 h 13 min, against the five hours that the
+  closure work aims at. The machine was shared for part of it (a trial of the second ECO round for
+  the first 70 minutes, and the `--release` runs of both levels beside it); by its stage times, alone
+  it would take about 5 h 30 min (runs/27).
+- Margins not reached (the aims are the project's, beyond the specification's limits): setup
+  +2.8 ps at SS against +10 ps (sign-off and flat timing, on `u_front.u_ingress.beat_last` to
+  `u_front.u_syndrome.term_q[280]`; the ECO rounds' sessions read +10.7 ps after their repair, with
+  the tiles by their views; the difference is not traced), flat hold +3.8 ps at FF
+  against +5 ps, worst slew 319.7 ps against 304 ps (5% under 320). Port skew (30.9 ps, 13.5 ps
+  inside the window) and IR drop (1.742%) meet theirs.
 - Slew on nets across a tile row is still mended in the ECO stage: the first round gave 55 drivers a
-  BUFx24 and 16 pins a buffer (run 24), because the repair buffers put over a tile row move to the
-  channels after the repair has judged them. Repeater sites for those nets are not planned.
-- The top's tree: 122.2 ps of tree skew at SS in sign-off; tiles 0 and 4 reach their pins early at SS
-  and late at FF at once, so the balance step cannot place them and the ECO stage delays them.
+  BUFx24 and 16 pins a buffer, because the repair buffers put over a tile row move to the channels
+  after the repair has judged them. Repeater sites for those nets are not planned.
+- The top's tree: 122.2 ps of tree skew at SS in sign-off. Tiles 0 and 4 reach their pins early at SS
+  and late at FF at once, so the balance step cannot place them and the ECO stage delays them, in two
+  rounds, since the first round's session reads its delays on their clock pins about twice as long as
+  they are (runs/26).
 - The tile's tree: BUFx16f without dummy loads, routed and signed off in a scratch build, takes
   15.9 ps off the mean arrival at SS and 156 hold buffers, but costs the tile 10.3 ps of setup on its
   port paths (runs/25); not applied.
-- The block's Liberty has one clock-to-output arc per output, the late one, so output hold at the
-  switch top reads up to 30.7 ps at SS and 18.8 ps at FF optimistic (the read-back's table); the tile's view has the same
-  limit, which is behind the flat hold miss above.
-- The read-back of the block's views (`views_port_timing`): setup from `scan_en` is 25.3 ps
-  optimistic in the Liberty at SS (limit 25 ps), since the view times the tiles by their own views.
+- Each Liberty view has one clock-to-output arc per output, the late one, so output hold at the
+  switch top reads optimistic from the block's view (up to 38.7 ps at SS and 22.2 ps at FF,
+  the read-back's table), which the read-back lists and does not hold to its limit.
+- The flow's final report of the top prints a static IR drop of 11.57% (VDD) and 11.72% (VSS); sign-off
+  reads 1.742%. The flow's analysis runs at SS with a total power of 239 mW, sign-off's at TT with the
+  workload's 199.8 mW, fed over the M9 pin shapes. The rest of the difference (the flow's feed points
+  and resistances) is not traced.
 - Cell counts over the requirements' estimates (`cells_estimate`) and the locked planned sizes, which
   are twice those estimates (`lock_planned_cells`), in `signoff/pending`.
-- `runs/signoff.csv` still holds the top's figures of run 20; run 24's lie within its 2% and were not
+- `runs/signoff.csv` still holds the top's figures of run 20; run 27's lie within its 2% and were not
   recorded.
-- Release 1.0 is not declared, because the design is not signed off: the own checks above fail.
-  `signoff run --release` passes on run 24's build at both levels (SIGNOFF PASS fec_tile, 27
-  passed; SIGNOFF PASS fec_top, 29 passed), and the hand-off set was built from it.
 
 ## Tools
 
@@ -135,7 +134,8 @@ with pytest. `.ci/run` installs pytest.
 
 `make handoff` builds the hand-off set of both levels under `build/handoff/` from the final layouts
 (the tile's `6_final` and the top's last ECO round): GDS, abstract LEF, Liberty at SS, TT and FF (each
-written in a session of its own from constraints without a port driving cell), the final and the
+written in a session of its own from constraints without a port driving cell; the block's from flat
+timing of the routed block with the tiles as netlists and parasitics), the final and the
 scan-stitched netlists, SPEF for each corner (the kit has one set of extraction rules, so the three
 are the same extraction), one stand-alone SDC for each mode (`func`, `shift`) generated by
 `flow/scripts/handoff_sdc.tcl` with the reference pins and budgets resolved, the slice-placement
@@ -153,8 +153,7 @@ them. The integration notes (`doc/integration.rst`) describe the set for the swi
 | `make test` | What CI runs, in three lanes with fixed thread counts: model tests; lock, design, bench, coverage and mutants at the top; the tile's bench; the tile flow through global placement; the top's synthesis; `signoff run --early` on both levels; the floorplan and scan check with its fault demonstration; the four-state simulation |
 | `make signoff` | Both levels from RTL to GDS (the tile first, then the top while the tile's sign-off and own checks run beside it), the sign-off command on each level, the own checks, the hand-off set and its two checks |
 | `make tile-place`, `make top-place`, `make top-eco` | The flow per level and stage (see `flow/flow.mk`); `top-eco` is the scripted ECO stage of the routed top (`TOP_ECO_ROUNDS`), each round redone only when its inputs' content changes |
-| `make top-final-round FINAL_FROM=...` | The ECO stage's first round: slew on nets across a tile, the clock skew step at the tile ports held to sign-off's port window, delays on early port registers and the hold step on flat timing |
-| `make top-hold-round HOLD_FROM=...` | The ECO stage's second round: delays ahead of the top endpoints whose hold at FF, flat with the tiles' netlists and parasitics, is under 5 ps |
+| `make top-final-round FINAL_FROM=... FINAL_ROUND=...` | One round of the ECO stage (both rounds are of this kind): slew on nets across a tile, the clock skew step at the tile ports held to sign-off's port window, delays on early port registers and the hold step, each planned from flat timing of the layout before it at SS and FF |
 | `make signoff TOP_FLOW=rounds` | The earlier top flow (variant `base`, eight ECO rounds to `eco8`, runs 16 to 20), kept for reference |
 | `make handoff`, `make handoff-sdc-check`, `make handoff-check` | The hand-off set and its checks (above) |
 | `make pictures` | The floorplan and routed pictures in `runs/` from the final layouts |
