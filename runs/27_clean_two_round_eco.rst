@@ -179,7 +179,7 @@ same files with the same checksums and a manifest that names e05aab2 (make hando
 Wall time
 ---------
 
-22,353 s (6 h 13 min), against the five hours that the closure work aims at. The machine was
+22,353 s (6 h 13 min), against the project's aim of five hours for a rebuild. The machine was
 shared for part of it: the trial of runs/26 (8 threads) for the first 70 minutes, the tile's
 ``--release`` (3 threads) from 01:27 to 02:06, and the top's ``--release`` (8 threads) from 05:30,
 beside the top's own checks and hand-off. Run 24's stages took 27 min for the tile and 72 min for the

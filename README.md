@@ -91,8 +91,8 @@ Closed:
 - The specification's Sizes section with the corrected planned sizes by unit.
 
 Open:
-- The uninterrupted `make signoff` of run 27 took 6 h 13 min, against the five hours that the
-  closure work aims at. The machine was shared for part of it (a trial of the second ECO round for
+- The uninterrupted `make signoff` of run 27 took 6 h 13 min, against the project's aim of five
+  hours for a rebuild. The machine was shared for part of it (a trial of the second ECO round for
   the first 70 minutes, and the `--release` runs of both levels beside it); by its stage times, alone
   it would take about 5 h 30 min (runs/27).
 - Margins not reached (the aims are the project's, beyond the specification's limits): setup
