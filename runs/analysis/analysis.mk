@@ -49,3 +49,16 @@ path-trace-flow:
 	  CORNERS="slow fast" ECO_SOURCE_DIR=$(TOP_RESULTS_ROOT)/$(TRACE_FROM) TRACE_TO='$(TRACE_TO)' TRACE_DELAY=$(TRACE_DELAY) \
 	  TRACE_ESTIMATE=$(TRACE_ESTIMATE) TRACE_STAGE=$(TRACE_STAGE) > /dev/null
 	grep -q '^path_trace_flow: worst' $(TOP_ECO_LOGS)/path_trace_flow_$(TRACE_FROM)$(if $(TRACE_STAGE),_$(TRACE_STAGE))_$(TRACE_DELAY).log
+
+# The tiles' clock pins as an ECO round's session reads them (runs/analysis/clock_pin_probe.tcl):
+# make clock-pin-probe PROBE_FROM=<round or variant> [PROBE_INSERT="0 4"]
+PROBE_FROM ?= $(notdir $(TOP_FINAL))
+PROBE_INSERT ?=
+PROBE_LOG = $(TOP_ECO_LOGS)/clock_pin_probe_$(PROBE_FROM)$(if $(PROBE_INSERT),_$(subst $(space),_,$(PROBE_INSERT))).log
+space := $(subst ,, )
+.PHONY: clock-pin-probe
+clock-pin-probe:
+	$(ORFS_TOP) run RUN_SCRIPT=runs/analysis/clock_pin_probe.tcl RUN_LOG_NAME_STEM=$(basename $(notdir $(PROBE_LOG))) \
+	  CORNERS="slow fast" ECO_SOURCE_DIR=$(TOP_RESULTS_ROOT)/$(PROBE_FROM) PROBE_INSERT="$(PROBE_INSERT)" > /dev/null
+	grep '^clock_pin_probe:' $(PROBE_LOG)
+	grep -q '^clock_pin_probe: done' $(PROBE_LOG)
