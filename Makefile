@@ -30,7 +30,7 @@ all: test
 
 # model and cases
 model-test:
-	$(PYTHON) -m pytest -q model/tests
+	$(PYTHON) -m pytest -q model/tests flow/tests
 
 cases:
 	$(PYTHON) model/gen_cases.py

@@ -49,8 +49,9 @@ tile-clock-report:
 # of the one before (the views are the same byte for byte when the tile is).
 TILE_VIEW_DIR = build/fec_tile/results/asap7/fec_tile/base
 TILE_VIEW_FILES = fec_tile.lef fec_tile_slow.lib fec_tile_fast.lib fec_tile_typ.lib
-# a slew limit on the tile view's input pins, in ps (flow/scripts/views.tcl); none when empty
-TILE_VIEW_INPUT_MAX_TRANSITION ?=
+# a slew limit on the tile view's input pins, in ps (flow/scripts/views.tcl; none when empty): the
+# kit's 320 ps, so that the top's repair and sign-off bound the slew at the tile pins (runs/28)
+TILE_VIEW_INPUT_MAX_TRANSITION ?= 320
 tile-views:
 	kept=$$(mktemp -d) || exit 1; \
 	for file in $(TILE_VIEW_FILES); do \
@@ -170,15 +171,17 @@ TOP_ECO_LOGS = build/fec_top/logs/asap7/fec_top/$(TOP_VARIANT)
 # usual round
 TOP_ECO_ROUNDS_rounds = eco,0,5,base eco2,5,5,eco eco3,5,10,eco2 eco4,10,10,eco3 eco5,10,10,eco4 \
   eco6,10,10,eco5,skew eco7,10,10,eco6,close eco8,10,10,eco7,hold
-# The single-pass flow's ECO stage is two rounds of the final kind, each planned from
-# flat timing of the layout before it. The round's session times the tiles through
-# their views with the clock wires estimated from the placement, which made the first
-# round's delays on the tiles' clock pins look 45 to 53 ps long where they moved the
-# tiles' registers by 19 ps flat; run 24 then ended with 198 register pairs more than
-# 30 ps late at SS (runs/24). The second round ("single_hold", once a hold round only)
-# plans again from the first round's routed layout and puts what is left ahead of the
-# pins, where the first round's buffers keep the slew at the tile sharp.
-TOP_ECO_ROUNDS_single = single_eco,10,10,single,final single_hold,10,10,single_eco,final
+# The single-pass flow's ECO stage is one round of the final kind, planned from flat
+# timing of the routed layout, and a second one only where the first leaves a miss
+# (if_needed, flow/scripts/eco_need.py). The round's session times the tiles through
+# their views, which give a tile's internal latency as one figure: in runs 24 and 27
+# the first round's delays on the clock pins of tiles 0 and 4, which the tree had left
+# on a long net with a slow edge, read 45 to 53 ps and moved the tiles' registers by
+# 18 to 19 ps flat, and the second round ("single_hold") was needed to put the rest
+# ahead of the pins. The tree stage now gives every tile pin a buffer of its own
+# (FEC_BALANCE_PIN_BUFFER, flow/scripts/clock_balance.tcl), behind which run 27's
+# second round read its delays right (runs/29).
+TOP_ECO_ROUNDS_single = single_eco,10,18,single,final single_hold,10,18,single_eco,final,if_needed
 TOP_ECO_ROUNDS ?= $(TOP_ECO_ROUNDS_$(TOP_FLOW))
 TOP_ECO_LAST = $(firstword $(subst $(comma), ,$(lastword $(TOP_ECO_ROUNDS))))
 # rounds that write a GDS: the last, and the rounds that were the last when they were
@@ -207,7 +210,8 @@ top-eco:
 	    skew) $(MAKE) --no-print-directory top-skew-round SKEW_ROUND=$$1 SKEW_SLEW=$$2 SKEW_SETUP=$$3 SKEW_FROM=$$4 SKEW_GDS=$$gds || exit 1 ;; \
 	    close) $(MAKE) --no-print-directory top-close-round CLOSE_ROUND=$$1 CLOSE_SLEW=$$2 CLOSE_SETUP=$$3 CLOSE_FROM=$$4 CLOSE_GDS=$$gds || exit 1 ;; \
 	    hold) $(MAKE) --no-print-directory top-hold-round HOLD_ROUND=$$1 HOLD_SLEW=$$2 HOLD_SETUP=$$3 HOLD_FROM=$$4 HOLD_GDS=$$gds || exit 1 ;; \
-	    final) $(MAKE) --no-print-directory top-final-round FINAL_ROUND=$$1 FINAL_SLEW=$$2 FINAL_SETUP=$$3 FINAL_FROM=$$4 FINAL_GDS=$$gds || exit 1 ;; \
+	    final) $(MAKE) --no-print-directory top-final-round FINAL_ROUND=$$1 FINAL_SLEW=$$2 FINAL_SETUP=$$3 FINAL_FROM=$$4 FINAL_GDS=$$gds \
+	      FINAL_IF_NEEDED=$$( [ "$$6" = if_needed ] && echo 1 || echo 0 ) || exit 1 ;; \
 	    *) echo "top-eco: round $$1 of unknown kind $$5"; exit 1 ;; \
 	  esac; \
 	done
@@ -341,7 +345,8 @@ HOLD_PLAN_FILES = $(TILE_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.spef constra
 top-hold-plan:
 	source=$(TOP_RESULTS_ROOT)/$(HOLD_FROM); plan=$(TOP_RESULTS_ROOT)/$(HOLD_FROM).hold_plan; mkdir -p $$plan; \
 	sum=$$( { cat $$source/6_final.v $$source/6_final.spef $(HOLD_PLAN_FILES) && echo $(HOLD_TARGET); } | sha256sum | cut -d' ' -f1 ) || exit 1; \
-	if [ -f $$plan/plan.tsv ] && [ "$$sum" = "$$(cat $$plan/inputs.sha256 2>/dev/null)" ]; then \
+	if [ -f $$plan/plan.tsv ] && [ -s $$plan/checks.slow.tsv ] && [ -s $$plan/checks.fast.tsv ] && \
+	  [ "$$sum" = "$$(cat $$plan/inputs.sha256 2>/dev/null)" ]; then \
 	  echo "top-hold-plan: inputs unchanged since $$plan was made"; exit 0; fi; \
 	rm -f $$plan/inputs.sha256; \
 	for corner in slow fast; do \
@@ -349,6 +354,7 @@ top-hold-plan:
 	    TILE_NETLIST=$(TILE_RESULTS)/6_final.v TILE_SPEF=$(TILE_RESULTS)/6_final.spef \
 	    TOP_NETLIST=$$source/6_final.v TOP_SPEF=$$source/6_final.spef \
 	    TILE_COPIES="$(foreach copy,0 1 2 3 4 5 6 7,g_tile[$(copy)].u_tile)" HOLD_TARGET=$(HOLD_TARGET) HOLD_OUT=$$plan/plan.$$corner.tsv \
+	    CHECKS_OUT=$$plan/checks.$$corner.tsv \
 	    sta -no_splash -exit -threads 2 flow/scripts/hold_ends.tcl > $$plan/ends.$$corner.log 2>&1 & \
 	done; \
 	status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
@@ -366,11 +372,18 @@ top-hold-round: top-hold-plan
 # round: the closing round's steps without the move of clock buffers onto the straps,
 # then the hold round's step, each with its plan from the source layout. In
 # TOP_ECO_ROUNDS as kind "final".
+# With FINAL_IF_NEEDED = 1 the round runs only when its plans find the source layout
+# missing a limit of the own checks or sign-off (flow/scripts/eco_need.py: a register
+# pair through a tile port over 30 ps, flat hold or setup under 0 ps, a slew pin over
+# its limit); otherwise the round's results, logs and reports are the source's, copied,
+# and ECO_NEED in the results folder says why. In TOP_ECO_ROUNDS as kind "final" with
+# a sixth field "if_needed".
 FINAL_ROUND ?= final
 FINAL_FROM ?= $(TOP_VARIANT)
 FINAL_SLEW ?= 10
 FINAL_SETUP ?= 10
 FINAL_GDS ?= 1
+FINAL_IF_NEEDED ?= 0
 TOP_FINAL_SETTINGS = $(subst ECO_IR_SEGMENT_UM=12,ECO_IR_SEGMENT_UM=0,$(TOP_CLOSE_SETTINGS)) ECO_HOLD_TARGET=$(HOLD_TARGET) \
   ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_R ECO_HOLD_MAX_STAGES=4
 TOP_FINAL_SCRIPTS = flow/scripts/fec_top_final_round.tcl flow/scripts/fec_top_close.tcl flow/scripts/fec_top_hold.tcl
@@ -379,6 +392,22 @@ TOP_FINAL_SCRIPTS = flow/scripts/fec_top_final_round.tcl flow/scripts/fec_top_cl
 top-final-round:
 	$(MAKE) --no-print-directory top-skew-plan SKEW_FROM=$(FINAL_FROM)
 	$(MAKE) --no-print-directory top-hold-plan HOLD_FROM=$(FINAL_FROM)
+	if [ "$(FINAL_IF_NEEDED)" = 1 ]; then \
+	  source=$(TOP_RESULTS_ROOT)/$(FINAL_FROM); target=$(TOP_RESULTS_ROOT)/$(FINAL_ROUND); need=$(TOP_ECO_LOGS)/$(FINAL_ROUND).need; \
+	  $(PYTHON) flow/scripts/eco_need.py $$source.skew_plan/plan.tsv $$source.hold_plan/plan.tsv \
+	    $$source.hold_plan/checks.slow.tsv $$source.hold_plan/checks.fast.tsv $$need || exit 1; \
+	  if [ "$$(head -n 1 $$need)" = skip ]; then \
+	    test -s $$source/6_final.gds || { echo "top-eco: round $(FINAL_ROUND): $$source has no GDS to stand for it"; exit 1; }; \
+	    sum=$$(cat $$source/6_final.odb $$source/6_final.spef $$source/6_final.gds $$need flow/scripts/eco_need.py | sha256sum | cut -d' ' -f1) || exit 1; \
+	    if [ -s $$target/6_final.gds ] && [ "$$sum" = "$$(cat $$target/inputs.sha256 2>/dev/null)" ]; then \
+	      echo "top-eco: round $(FINAL_ROUND): not needed, copy of $(FINAL_FROM) unchanged"; exit 0; fi; \
+	    for root in $(TOP_RESULTS_ROOT) $(subst /results/,/logs/,$(TOP_RESULTS_ROOT)) $(subst /results/,/reports/,$(TOP_RESULTS_ROOT)); do \
+	      rm -rf $$root/$(FINAL_ROUND) && cp -a $$root/$(FINAL_FROM) $$root/$(FINAL_ROUND) || exit 1; \
+	    done; \
+	    cp $$need $$target/ECO_NEED && echo "$$sum" > $$target/inputs.sha256 || exit 1; \
+	    echo "top-eco: round $(FINAL_ROUND) not needed: its results are those of $(FINAL_FROM)"; exit 0; \
+	  fi; \
+	fi; \
 	$(MAKE) --no-print-directory top-eco-round ECO_ROUND=$(FINAL_ROUND) ECO_SLEW=$(FINAL_SLEW) ECO_SETUP=$(FINAL_SETUP) \
 	  ECO_FROM=$(FINAL_FROM) ECO_GDS=$(FINAL_GDS) ECO_SCRIPT=flow/scripts/fec_top_final_round.tcl ECO_CORNERS="slow fast" \
 	  ECO_EXTRA="$(TOP_SKEW_SETTINGS) $(TOP_FINAL_SETTINGS) ECO_SKEW_PLAN=$(TOP_RESULTS_ROOT)/$(FINAL_FROM).skew_plan/plan.tsv ECO_HOLD_PLAN=$(TOP_RESULTS_ROOT)/$(FINAL_FROM).hold_plan/plan.tsv" \

@@ -10,6 +10,16 @@
 #      nearest the mean of all registers (best of three tries)
 #   2. buffers ahead of each tile's clock pin, of the sizes that bring the middle of
 #      its registers nearest that mean (each size tried and measured)
+# With FEC_BALANCE_PIN_BUFFER = 1 every tile's clock pin gets at least one such
+# buffer, so that the pin sees a short net and a sharp edge. On a long net the edge at
+# the pin is slow (98 ps at SS into tiles 0 and 4 in run 27, where the other tiles had
+# a buffer), and the tile's first clock buffer is then slower than at a sharp edge,
+# which its view, giving the internal latency as one figure, does not show: a delay
+# that the ECO stage later put ahead of such a pin sharpened the edge to 33 ps and
+# moved the tile's registers by 18 ps where the pin moved by 34 (the session read 45),
+# so the stage needed a second round (runs/29).
+# Behind a pin buffer the session's reading held: in run 27's second round a delay
+# read as 22.3 ps moved tile 0's pin by 21.6 ps and its worst register pair by 21.4 ps.
 # Arrivals are nominal: the late arrival at the slow corner and the early one at the
 # fast corner, with the derates taken out. The registers on port paths are reported
 # before and after, against the window that sign-off holds them to.
@@ -358,9 +368,12 @@ foreach inst $tiles {
   set stages 0
   while {$stages < $::env(FEC_BALANCE_MAX_STAGES)} {
     set violation [balance_violation [balance_arrival $pin] $low $high]
-    if {$violation <= 0.0} break
+    # the pin buffer (FEC_BALANCE_PIN_BUFFER): the first stage is placed whatever the
+    # violation, of the size that leaves the least
+    set forced [expr {$stages == 0 && $::env(FEC_BALANCE_PIN_BUFFER)}]
+    if {$violation <= 0.0 && !$forced} break
     set best_master ""
-    set best_violation $violation
+    set best_violation [expr {$forced ? 1e9 : $violation}]
     foreach master_name $::env(FEC_BALANCE_TILE_BUFFERS) {
       set buffer [balance_tile_buffer $iterm $master_name "balance_tile${index}_$stages"]
       set trial [balance_violation [balance_arrival $pin] $low $high]

@@ -195,7 +195,9 @@ foreach pin_name [slew_violators] {
 utl::info FLW 951 "$::env(ECO_NAME): $split pins over the slew limit less $::env(ECO_SPLIT_MARGIN)% after repair_design given a buffer each"
 
 # ECO_SETUP_MARGIN (ps): the changed nets' routing took 3.7 ps of the second round's
-# 5.5 ps (runs/17), and flat timing then missed bus_out[344] by under 0.05 ps.
+# 5.5 ps (runs/17), and flat timing then missed bus_out[344] by under 0.05 ps. The
+# single-pass flow's last round read +10.7 ps here and +2.8 ps at sign-off (runs 27
+# and 28), so its rounds repair to 18 ps, for 10 ps at sign-off (flow/flow.mk).
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal -skip_gate_cloning -verbose
 # Hold repair where the round asks for it (ECO_HOLD_MARGIN in ps, with the corners
 # that the round loads), after the slew and setup repair have changed the paths.

@@ -6,8 +6,14 @@
 # and parasitics (the closing round's layout, runs/20: flat -6.0 ps on
 # u_back.u_select.capture[55] at FF, +6.5 ps in the round's session). Every endpoint
 # whose flat hold slack is under HOLD_TARGET (ps) is written to HOLD_OUT, a line each:
-# the endpoint pin and its slack in ps. An endpoint inside a tile copy is left out, as
-# the top cannot mend it; one that misses hold (slack under 0) stops the script.
+# the endpoint pin and its slack in ps. An endpoint inside a tile copy is left out of
+# the plan, as the round's hold step cannot name it; one that misses hold (slack under
+# 0) stopped the script until the tree stage gave every tile pin a buffer of its own,
+# which moved tile 0 later and left g_tile[0].u_tile/disp_load_q 2.0 ps short at FF
+# on the routed layout (runs/29). Such misses are now counted in CHECKS_OUT ("inside
+# COUNT WORST_SLACK"), where they make the ECO stage run a further round, and left to
+# the round's own hold repair, which sees the tile's input pins through its view. With
+# CHECKS_OUT unset they still stop the script.
 set load_only 1
 source [file join [file dirname [info script]] .. .. signoff scripts flat_timing.tcl]
 if {$failures} {
@@ -40,9 +46,36 @@ foreach path [find_timing_paths -path_delay min -slack_max $target -group_path_c
   incr written
 }
 close $out
+set checks_out [expr {[info exists ::env(CHECKS_OUT)] && $::env(CHECKS_OUT) ne ""}]
+set inside_worst 0.0
+foreach entry $inside {
+  set inside_worst [expr {min($inside_worst, [lindex $entry 1])}]
+}
 if {[llength $inside]} {
   puts "hold_ends: [llength $inside] endpoints inside the tiles miss hold[listed {} $inside]"
-  exit 1
+  if {!$checks_out} {
+    exit 1
+  }
 }
 puts "hold_ends: $written top endpoints under $target ps of hold slack at $corner ($left inside the tiles, not missed, left out)"
+# With CHECKS_OUT set, the same session writes the worst setup slack and the slew
+# pins over their limit, for the ECO stage's decision on a further round
+# (flow/scripts/eco_need.py): "setup SLACK", "slew COUNT WORST_SLACK" and "inside
+# COUNT WORST_SLACK" (hold misses inside the tiles), in ps.
+if {$checks_out} {
+  set setup [worst_slack -max]
+  set slew_count [sta::max_slew_violation_count]
+  set slew_slack [sta::max_slew_check_slack]
+  if {![readable $setup] || ![string is integer -strict $slew_count] || ![readable $slew_slack]} {
+    puts "hold_ends: setup $setup or slew $slew_count/$slew_slack not readable"
+    exit 1
+  }
+  set checks [open $::env(CHECKS_OUT) w]
+  puts $checks [format "setup\t%.2f" $setup]
+  puts $checks [format "slew\t%d\t%.2f" $slew_count $slew_slack]
+  puts $checks [format "inside\t%d\t%.2f" [llength $inside] $inside_worst]
+  close $checks
+  puts [format "hold_ends: worst setup slack %.1f ps, %d pins over their slew limit (worst slack %.1f ps) at %s" \
+    $setup $slew_count $slew_slack $corner]
+}
 exit 0
