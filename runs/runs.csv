@@ -50,3 +50,6 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,util_pct,cells,
 27_single_hold,2026-12-27,fec_top,6_final,2.8,0,5.0,0,0,10144,70.9,70093,e05aab2,"SIGNOFF PASS fec_top, 29 passed; second round of the final kind planned from flat timing: tiles 0 and 4 delayed 22.3 ps at SS, 26 hold delays (6 at SS, 20 at FF); own checks pass: clock pairs 22.5/25.7 ps, flat hold +8.9 SS and +3.8 FF; port skew 30.9 ps SS; slew 319.7 ps; IR 1.742%; 199.8 mW"
 28_single_hold,2026-12-27,fec_top,6_final,2.8,0,5.0,0,0,10144,70.9,70093,5edaeec,"make signoff from an empty build folder in 19060 s (5 h 18 min; aim 5 h not met): three lanes after the layouts (52 min), first ECO round in one try (58 min); SIGNOFF PASS fec_tile 27 and fec_top 29; every own check passes; databases byte for byte run 27's"
 28_trial_tile_view_limit,2026-12-27,fec_top,5_1_grt,-3.7,-3.7,,0,,,,,ae3f1a3,"trial: tile views with max_transition 320 ps on inputs (TILE_VIEW_INPUT_MAX_TRANSITION, off by default); tile pins over 288 ps at placement 1544 -> 0; 818 more routed nets; tree-stage setup repair 619 endpoints, -5.9 ps; not routed; scratch build on 3 threads"
+29_scratch_single,2026-12-27,fec_top,6_final,-12.0,,-2.0,0,0,,,,e5e7e1f,"scratch build, 11 threads, not a clean run: tile pin buffers at the tree stage and tile views with a 320 ps input limit; routed once; flat: setup -12.0 ps SS, 51 slew pins over their limit, hold inside tile 0 -2.0 ps at FF; worst pair into a tile 32.3 ps SS (run 27: 42.0); 4634+35 hold buffers at the tree stage"
+29_scratch_single_eco,2026-12-27,fec_top,6_final,-3.4,,,0,0,,,,e5e7e1f,"scratch build: first ECO round (48 min with its plans); decision run: 20 pairs out of tile 7 over 30 ps (up to 39.4 ps FF; a clock net ahead of its chain rerouted 11.7 ps later), flat setup -3.36 ps SS; no flat hold miss, no slew pin over its limit"
+29_scratch_single_hold,2026-12-27,fec_top,6_final,12.1,0,4.8,0,0,10238,71.0,70799,e5e7e1f,"scratch build: second ECO round (39 min); flat func setup +12.1 SS, hold +4.3 SS / +1.2 FF, 0 slew pins over their limit across the levels; clock pairs 23.2/23.9 ps; sign-off 27 passed, levels and record failed on the scratch build's copied tile sign-off (not a pass); port skew 31.2 ps; IR 1.529%"

@@ -26,9 +26,15 @@ scan targets, scan shift through every chain, flat timing across the levels (set
 hold +3.8 ps at FF and +8.9 ps at SS), the clock check at the tile ports (worst pair 22.5 ps at SS and
 25.7 ps at FF against 30 ps), the four-state simulation, the hand-off SDC check and the read-back of
 the hand-off views. Flat timing of the same layout also finds the top driving 809 tile inputs over the
-kit's 320 ps slew, which neither level's check bounds (below, and runs/28). Commits after 5edaeec
-change records, documents, the analysis sessions in `runs/analysis/` and an optional slew limit on the
-tile's views that is off by default, so that no stage's result changes.
+kit's 320 ps slew, which neither level's check bounds (below, and runs/28).
+
+**The flow at this commit is not the one that made those figures.** The commits after 3cd7cd7
+change the top's flow (runs/29): the tile's views carry the kit's 320 ps slew limit on their
+inputs, the tree stage gives every tile clock pin a buffer of its own, the ECO rounds repair setup to
+18 ps, and the ECO stage runs its second round only when flat timing of the first round's routed
+layout finds a miss (`flow/scripts/eco_need.py`). These have been run only in a scratch build on 11
+threads (runs/29), not by `make signoff` from an empty build folder, so no figure of this README
+comes from them; the next clean run at this commit is the one that will.
 
 The RTL is frozen at commit ea90bc9; a later change to `rtl/` needs a reason from a report, a review
 finding or a failing test. One change since: 037072f, because the four-state simulation could not
@@ -82,6 +88,7 @@ Closed:
   lifts the channel blockages while the tree is built and balances the clock gates and the tiles'
   clock pins after it, and leaves the ECO stage two rounds of one kind (`single_eco`, `single_hold`),
   each planned from flat timing of the layout before it at SS and FF. Its own checks pass (run 27).
+  At this commit the second round runs only when the first leaves a miss (runs/29, not yet run clean).
 - The earlier top flow (`TOP_FLOW=rounds`, eight ECO rounds, eco8) passed sign-off and every own
   check in a clean checkout brought forward between runs (run 20); it is kept for reference.
 - The project's own checks, each with a fault demonstration: layout and scan targets, scan shift
@@ -98,36 +105,36 @@ Closed:
 Open:
 - The uninterrupted `make signoff` takes 5 h 18 min (run 28, 5edaeec), against the project's aim of
   five hours for a rebuild (run 27: 6 h 13 min). The two ECO rounds take 58 and 60 minutes and the
-  top's sign-off lane 52; a stage of one round needs the first round's skew step to read the tiles'
-  clock pin delays as routed (runs/26), which is not built. The machine ran slower in run 28's second
-  half (the second round's first routing pass took 3 h 6 min of CPU time against run 27's 2 h 34 min
-  for the same work).
-- Margins not reached (the aims are the project's, beyond the specification's limits), each traced
-  on run 27's layout in runs/28: setup +2.8 ps at SS against +10 ps, on `u_front.u_ingress.beat_last`
-  to `u_front.u_syndrome.term_q[280]`, whose fanout net `place23391/Y` (67 loads, 62.4 fF) takes
-  62.0 ps of routed wire where the placement estimate gives 22.6 ps; the second ECO round resized one
-  of its loads and read +10.7 ps on its own estimate of that net. Flat hold +3.8 ps at FF against
-  +5 ps, on `u_back.u_select.capture[139]` from tile 6, at +5.7 ps on the first round's layout and so
-  outside the second round's plan, whose changes to the tree then launched tile 6 2.1 ps earlier.
-  Worst slew 319.7 ps against 304 ps (5% under 320), on a BUFx2 driving `disp_syn[258]` into three
-  tiles. Port skew (30.9 ps, 13.5 ps inside the window) and IR drop (1.742%) meet theirs.
+  top's sign-off lane 52. The ECO stage now runs its second round only where the first leaves a miss
+  (`flow/scripts/eco_need.py`), and the tree stage gives every tile clock pin a buffer of its own so
+  that the first round's delays on those pins are read right (runs/29); in the scratch build of
+  runs/29 the first round still left 20 register pairs out of tile 7 over 30 ps (up to 39.4 ps at FF:
+  a clock net ahead of the tile's chain came back from the round's routing 11.7 ps later) and flat
+  setup at -3.4 ps, so the second round ran. No clean run has measured this commit's wall time.
+- Margins (the aims are the project's, beyond the specification's limits). Run 27 (the README's
+  figures): setup +2.8 ps at SS against +10 ps, on `u_front.u_ingress.beat_last` to
+  `u_front.u_syndrome.term_q[280]`, whose fanout net `place23391/Y` (67 loads, 62.4 fF) takes 62.0 ps
+  of routed wire where the placement estimate gives 22.6 ps; flat hold +3.8 ps at FF against +5 ps,
+  on `u_back.u_select.capture[139]` from tile 6; worst slew 319.7 ps against 304 ps (5% under 320),
+  on a BUFx2 driving `disp_syn[258]` into three tiles (runs/28). In the scratch build of this commit's
+  flow (runs/29, not a clean run): setup +12.1 ps at SS (the rounds now repair to 18 ps), flat hold
+  +1.2 ps at FF (worse), no pin over its slew limit across the levels with 17.4 ps to spare at SS.
+  Port skew (30.9 ps, 13.5 ps inside the window) and IR drop (1.742%) meet theirs.
 - Slew at the tiles' inputs across the hierarchy: flat timing of run 27's routed block finds 809 pins
   inside the tiles over the kit's 320 ps, up to 680.4 ps (`g_tile[0].u_tile/hold5078/A`, on
-  `disp_syn[281]`, which one BUFx3 drives into four tiles over 58.5 fF of wire); 711 of them are on the
-  syndrome broadcast `disp_syn`, in the tiles at the ends of the rows. The tile's Liberty views carry
-  no limit on their inputs, so neither the top's repair nor sign-off bounds the slew at a tile pin,
-  and each level passes on its own (runs/28); the kit's delay tables end at 320 ps, so flat timing
-  reads those cells' delays beyond them. A trial with a 320 ps limit on the views' inputs
-  (`TILE_VIEW_INPUT_MAX_TRANSITION=320`, off by default) took the tile pins over 288 ps at the top's
-  placement from 1,544 to 0, at a cost of 818 more nets and setup -3.7 ps after global route (run
-  27: +0.0 ps); it has not been taken to a routed layout.
+  `disp_syn[281]`, which one BUFx3 drives into four tiles over 58.5 fF of wire), because the tile's
+  Liberty views carried no limit on their inputs (runs/28). The views now carry the kit's 320 ps
+  (`TILE_VIEW_INPUT_MAX_TRANSITION`), and the scratch build of runs/29 ends with no pin over its limit
+  at SS or FF; the release's layout (run 27) keeps the 809 pins until a clean run replaces it.
 - Slew on nets across a tile row is still mended in the ECO stage: the first round gave 55 drivers a
-  BUFx24 and 16 pins a buffer, because the repair buffers put over a tile row move to the channels
-  after the repair has judged them. Repeater sites for those nets are not planned.
-- The top's tree: 122.2 ps of tree skew at SS in sign-off. Tiles 0 and 4 reach their pins early at SS
-  and late at FF at once, so the balance step cannot place them and the ECO stage delays them, in two
-  rounds, since the first round's session reads its delays on their clock pins about twice as long as
-  they are (runs/26).
+  BUFx24 (55 again in runs/29) and some pins a buffer, because the repair buffers put over a tile row
+  move to the channels after the repair has judged them. Repeater sites for those nets are not
+  planned.
+- The top's tree: 122.2 ps of tree skew at SS in sign-off (run 27; 116.9 ps in runs/29). In run 27
+  tiles 0 and 4 hung on a leaf net with a 98 ps edge at their pins, and the first round's delays there
+  read 45 ps and moved the registers by about 18 (runs/29); the tree stage now puts a buffer at every
+  tile pin, but the balance step chose a BUFx2 for one of them (a 79 ps edge), and the pin buffer's
+  size is not yet held to a strong one.
 - The tile's tree: BUFx16f without dummy loads, routed and signed off in a scratch build, takes
   15.9 ps off the mean arrival at SS and 156 hold buffers, but costs the tile 10.3 ps of setup on its
   port paths (runs/25); not applied.
@@ -190,6 +197,6 @@ them. The integration notes (`doc/integration.rst`) describe the set for the swi
 
 `rtl/` (one module per file), `tb/` (the testbench and the SRAM model), `model/` (reference model and
 its tests), `tests/cases/` (generated testbench cases), `constraints/`, `flow/` (ORFS configuration,
-the project's hooks and the hand-off scripts), `signoff/` (sign-off configuration, locked limits,
+the project's hooks, the hand-off scripts and `flow/tests/`, the tests of the ECO stage's decision), `signoff/` (sign-off configuration, locked limits,
 pending list, own checks), `designs/`, `doc/` (specification, interface, integration notes, design
 review), `runs/` (run table, records, pictures).
