@@ -256,5 +256,11 @@ recorded: the tiles' power, 8 x 13.05 mW, comes from the tile's own run, which `
 accept). So this is not a sign-off pass; a clean ``make signoff`` at this commit is the test.
 
 Still short in the scratch build: flat hold at FF (+1.2 ps against the +5 ps aim; it was +3.8 ps),
-and the stage still took two rounds, so the wall time that a clean run would take is about run 28's
+on ``u_back.u_select.capture[117]`` (+1.21 ps) and ``capture[118]`` (+1.29 ps), top registers that
+capture from the tiles, the class of run 27's ``capture[139]``. They were not under 5 ps on the first
+round's layout, so the second round's plan did not list them, and the second round then delayed 55
+capture registers' clocks; its own hold repair reads the tiles through their views, where hold at
+the top registers that capture from a tile read 5 to 12 ps better than flat timing on runs/20's
+layout (``flow/scripts/hold_ends.tcl``; the views' clock tree paths span 98.0 to 133.4 ps at FF and
+150.1 to 199.3 ps at SS). Not measured for these two endpoints. The stage still took two rounds, so the wall time that a clean run would take is about run 28's
 (the rounds took 48 and 39 minutes here on 11 threads, against 58 and 60 in run 28 on 12).
