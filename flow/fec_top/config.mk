@@ -106,4 +106,6 @@ export FEC_BALANCE_MAX_STAGES = 2
 export FEC_BALANCE_TILE_BUFFERS = BUFx2_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx12f_ASAP7_75t_R
 # every tile clock pin behind a buffer of its own (flow/scripts/clock_balance.tcl)
 export FEC_BALANCE_PIN_BUFFER = 1
+# the sizes that the pin buffer is chosen from: strong ones, for a sharp edge at the pin
+export FEC_BALANCE_PIN_BUFFERS = BUFx6f_ASAP7_75t_R BUFx12f_ASAP7_75t_R
 endif

@@ -366,16 +366,22 @@ foreach inst $tiles {
   set pin [sta::find_pin [$iterm getName]]
   set before [balance_arrival $pin]
   set stages 0
+  # the load of the next stage: the tile's clock pin, and behind a pin buffer that
+  # buffer's input, so that the pin buffer stays the one that drives the pin
+  set load $iterm
   while {$stages < $::env(FEC_BALANCE_MAX_STAGES)} {
     set violation [balance_violation [balance_arrival $pin] $low $high]
     # the pin buffer (FEC_BALANCE_PIN_BUFFER): the first stage is placed whatever the
-    # violation, of the size that leaves the least
+    # violation, of the size among FEC_BALANCE_PIN_BUFFERS (strong sizes only: in
+    # the scratch build of runs/29 the size that left the least at tile 4 was a BUFx2,
+    # with a 79 ps edge at the pin) that leaves the least
     set forced [expr {$stages == 0 && $::env(FEC_BALANCE_PIN_BUFFER)}]
     if {$violation <= 0.0 && !$forced} break
     set best_master ""
     set best_violation [expr {$forced ? 1e9 : $violation}]
-    foreach master_name $::env(FEC_BALANCE_TILE_BUFFERS) {
-      set buffer [balance_tile_buffer $iterm $master_name "balance_tile${index}_$stages"]
+    set masters [expr {$forced ? $::env(FEC_BALANCE_PIN_BUFFERS) : $::env(FEC_BALANCE_TILE_BUFFERS)}]
+    foreach master_name $masters {
+      set buffer [balance_tile_buffer $load $master_name "balance_tile${index}_$stages"]
       set trial [balance_violation [balance_arrival $pin] $low $high]
       remove_buffers $buffer
       estimate_parasitics -placement
@@ -385,7 +391,13 @@ foreach inst $tiles {
       }
     }
     if {$best_master eq ""} break
-    balance_tile_buffer $iterm $best_master "balance_tile${index}_$stages"
+    set placed [balance_tile_buffer $load $best_master "balance_tile${index}_$stages"]
+    if {$forced} {
+      set load [[$block findInst $placed] findITerm A]
+      if {$load eq "NULL"} {
+        utl::error FLW 959 "clock balance: no input A on pin buffer $placed"
+      }
+    }
     incr stages
   }
   utl::info FLW 956 [format "clock balance: %s clock pin %.1f/%.1f ps, window %.1f to %.1f / %.1f to %.1f ps, now %.1f/%.1f ps, %d buffers" \
