@@ -22,10 +22,10 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,util_pct,cells,
 15_top_grt_default,2026-12-25,fec_top,5_1_grt,-88.0,-2315,-23.7,0,,,,,8079b42,flat top on the 132.084 um tile; stock router sent bus nets along the band edge on M2; after own repair hook; not routed further
 15_top_grt_resistance_aware,2026-12-25,fec_top,5_1_grt,-14.1,-24.7,10.0,0,,,,,3949de7,same tree; -resistance_aware; 64 repair_design buffers; 220 hold buffers
 16_top_routed,2026-12-25,fec_top,6_final,-45.3,-279,4.5,0,0,9983,22.6,68620,3949de7,routed (base); sign-off 25 passed; slew 111 pins over; 18 bare scan ports; flat setup -45.6 ps SS
-16_top_eco,2026-12-25,fec_top,6_final,4.2,0,4.8,0,0,,22.6,68756,eeff435,ECO variant; flat timing all modes and corners pass (func SS setup +4.8 hold +6.2; FF hold +1.1); whole sign-off 28 passed, electrical failed (6 slew pins at SS); sign-off setup +4.2 SS hold +4.8 FF
+16_top_eco,2026-12-25,fec_top,6_final,4.2,0,4.8,0,0,,22.6,68756,eeff435,"ECO variant; flat timing all modes and corners pass (func SS setup +4.8 hold +6.2; FF hold +1.1); whole sign-off 28 passed, electrical failed (6 slew pins at SS); sign-off setup +4.2 SS hold +4.8 FF"
 17_top_eco2,2026-12-25,fec_top,6_final,1.8,0,3.9,0,0,9998,,68799,367b2b9,second ECO round (variant eco2); sign-off 27 passed: electrical open (wire2641/A 337 ps at SS) and levels failed on a tile report older than 037072f; hold worst at SS (FF +5.1); flat func SS setup -0.0 ps on bus_out[344]
-18_top_eco3,2026-12-25,fec_top,6_final,4.7,0,4.5,0,0,9998,,68804,efbd559,third ECO round (variant eco3): wire2641/A buffered; sign-off 28 passed, electrical open (scan_out_12_buffer30822/A 320.5 ps at SS); flat timing passes every mode and corner (func SS setup +5.3 ps)
-18_top_eco4,2026-12-25,fec_top,6_final,5.0,0,4.5,0,0,10001,,68841,f3f34f4,fourth ECO round second try (variant eco4; long neighbour nets kept); sign-off 28 passed, electrical open (scan_out_13_buffer30823/A 330.1 ps at SS); the first try left two pins over in the flow's extraction and was not signed off
+18_top_eco3,2026-12-25,fec_top,6_final,4.7,0,4.5,0,0,9998,,68804,efbd559,"third ECO round (variant eco3): wire2641/A buffered; sign-off 28 passed, electrical open (scan_out_12_buffer30822/A 320.5 ps at SS); flat timing passes every mode and corner (func SS setup +5.3 ps)"
+18_top_eco4,2026-12-25,fec_top,6_final,5.0,0,4.5,0,0,10001,,68841,f3f34f4,"fourth ECO round second try (variant eco4; long neighbour nets kept); sign-off 28 passed, electrical open (scan_out_13_buffer30823/A 330.1 ps at SS); the first try left two pins over in the flow's extraction and was not signed off"
 18_top_eco5,2026-12-25,fec_top,6_final,8.4,0,5.2,0,0,10002,,68849,0daa700,fifth ECO round (variant eco5): SIGNOFF PASS fec_top (29 passed); flat timing passes every mode and corner (func SS setup +7.4 ps; FF hold +0.8 ps); own clock check fails port_skew (90.3 ps SS)
 19_clean_top,2026-12-26,fec_top,6_final,11.4,0,5.9,0,0,10044,,69417,d865116,make signoff from a clean checkout (NUM_CORES=12): tile SIGNOFF PASS (26 passed); rebuilt top after the five ECO rounds SIGNOFF FAIL: electrical (wire2556/A 353 ps at SS) ir (VSS 2.11%) clocks (port skew 56.1 ps at SS; tree skew 121.5 ps); slack passes
 19_skew6,2026-12-26,fec_top,6_final,2.7,0,-0.9,0,0,,,,48be788,clock skew round from eco5 (work folder; 6 threads): own port_skew 79 pairs late at SS (45.0 ps) and 24 at FF (37.5 ps) against 1107 (90.3) and 420 (56.7); flat func timing SS setup +2.7 hold +11.4; FF hold -0.9 ps on one endpoint; not signed off
@@ -53,3 +53,6 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,util_pct,cells,
 29_scratch_single,2026-12-27,fec_top,6_final,-12.0,,-2.0,0,0,,,,e5e7e1f,"scratch build, 11 threads, not a clean run: tile pin buffers at the tree stage and tile views with a 320 ps input limit; routed once; flat: setup -12.0 ps SS, 51 slew pins over their limit, hold inside tile 0 -2.0 ps at FF; worst pair into a tile 32.3 ps SS (run 27: 42.0); 4634+35 hold buffers at the tree stage"
 29_scratch_single_eco,2026-12-27,fec_top,6_final,-3.4,,,0,0,,,,e5e7e1f,"scratch build: first ECO round (48 min with its plans); decision run: 20 pairs out of tile 7 over 30 ps (up to 39.4 ps FF; a clock net ahead of its chain rerouted 11.7 ps later), flat setup -3.36 ps SS; no flat hold miss, no slew pin over its limit"
 29_scratch_single_hold,2026-12-27,fec_top,6_final,12.1,0,4.8,0,0,10238,71.0,70799,e5e7e1f,"scratch build: second ECO round (39 min); flat func setup +12.1 SS, hold +4.3 SS / +1.2 FF, 0 slew pins over their limit across the levels; clock pairs 23.2/23.9 ps; sign-off 27 passed, levels and record failed on the scratch build's copied tile sign-off (not a pass); port skew 31.2 ps; IR 1.529%"
+30_clean_single,2026-12-27,fec_top,6_final,-9.0,,-3.5,0,0,,,,d295dbe,"make signoff from an empty build folder (run 30), tile pin buffers held to BUFx6f/BUFx12f; routed once: flat setup -8.97 ps SS, 53 slew pins over their limit at SS and 24 at FF, one hold miss inside a tile at FF (-3.5 ps); 4633+33 hold buffers at the tree stage, 195 at global route; detailed route 35 min 55 s"
+30_clean_single_eco,2026-12-27,fec_top,6_final,-9.9,,-4.6,0,0,,,,d295dbe,"run 30 first ECO round (19:30 to 20:16, one retry on a pin without access point); session setup +12.6 ps; decision run: one pair 30.2 ps FF, flat hold -4.57 ps (sample_count[17]/SI), flat setup -9.87 ps SS on bus_out[559]"
+30_clean_single_hold,2026-12-27,fec_top,6_final,-9.8,-9.8,4.6,0,0,10251,71.0,70792,d295dbe,"run 30 second ECO round and sign-off: make signoff 13777 s (3 h 50 min); SIGNOFF PASS fec_tile 27, SIGNOFF FAIL fec_top (slack, record): setup -9.8 ps SS on bus_out[559] (155 um unbuffered along the north edge, launch 30 ps after the output reference); flat func setup -9.8 SS / +69.1 FF, hold +3.3 SS / +4.3 FF; tree skew 117.7 ps, port skew 27.9 ps, IR 1.742%"

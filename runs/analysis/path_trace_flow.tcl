@@ -40,8 +40,21 @@ if {$::env(TRACE_DELAY) eq "slew"} {
   puts "path_trace_flow: worst 0 ps (slew listing)"
   exit 0
 }
-# TRACE_TO is a pattern (the layout's names escape their brackets); it must match one pin
+# the registers that the constraints' port delays take as their reference (chosen when
+# the constraints were read, as in the round's session), with their arrival now
+if {[array exists ::clock_arrival::chosen]} {
+  foreach key [lsort [array names ::clock_arrival::chosen]] {
+    set ref $::clock_arrival::chosen($key)
+    puts [format "path_trace_flow: port reference %s, arrival now %.1f ps (late, rise)" $key \
+      [get_property $ref arrival_max_rise]]
+  }
+}
+# TRACE_TO is a pattern (the layout's names escape their brackets); it must match one pin,
+# or one port of the block
 set pin [get_pins -quiet $::env(TRACE_TO)]
+if {![llength $pin]} {
+  set pin [get_ports -quiet $::env(TRACE_TO)]
+}
 if {[llength $pin] != 1} {
   utl::error FLW 1005 "path_trace_flow: $::env(TRACE_TO) matches [llength $pin] pins: [lrange [get_full_name $pin] 0 5]"
 }

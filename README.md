@@ -28,13 +28,17 @@ hold +3.8 ps at FF and +8.9 ps at SS), the clock check at the tile ports (worst 
 the hand-off views. Flat timing of the same layout also finds the top driving 809 tile inputs over the
 kit's 320 ps slew, which neither level's check bounds (below, and runs/28).
 
-**The flow at this commit is not the one that made those figures.** The commits after 3cd7cd7
-change the top's flow (runs/29): the tile's views carry the kit's 320 ps slew limit on their
-inputs, the tree stage gives every tile clock pin a buffer of its own, the ECO rounds repair setup to
-18 ps, and the ECO stage runs its second round only when flat timing of the first round's routed
-layout finds a miss (`flow/scripts/eco_need.py`). These have been run only in a scratch build on 11
-threads (runs/29), not by `make signoff` from an empty build folder, so no figure of this README
-comes from them; the next clean run at this commit is the one that will.
+**The flow at this commit does not close the top.** The commits after 3cd7cd7 change the top's
+flow (runs/29, runs/30): the tile's views carry the kit's 320 ps slew limit on their inputs, the tree
+stage gives every tile clock pin a strong buffer of its own (BUFx6f or BUFx12f), the ECO rounds
+repair setup to 18 ps, and the ECO stage runs its second round only when flat timing of the first
+round's routed layout finds a miss (`flow/scripts/eco_need.py`). Run 30 ran `make signoff
+NUM_CORES=12 SIGNOFF_JOBS=12` uninterrupted from an empty build folder at commit d295dbe (the build
+inputs of this commit): 3 h 50 min (13,777 s), with SIGNOFF PASS fec_tile (27 checks passed) and
+**SIGNOFF FAIL fec_top**: setup -9.8 ps at SS on one output, `bus_out[559]`, in sign-off and in flat
+timing (its last 155 um along the die's north edge have no repeater, and its register is clocked
+30 ps after the output reference; runs/30). So the release stays 1.0 and every figure of this
+README stays run 27's; no figure comes from run 30 unless it says so.
 
 The RTL is frozen at commit ea90bc9; a later change to `rtl/` needs a reason from a report, a review
 finding or a failing test. One change since: 037072f, because the four-state simulation could not
@@ -88,7 +92,8 @@ Closed:
   lifts the channel blockages while the tree is built and balances the clock gates and the tiles'
   clock pins after it, and leaves the ECO stage two rounds of one kind (`single_eco`, `single_hold`),
   each planned from flat timing of the layout before it at SS and FF. Its own checks pass (run 27).
-  At this commit the second round runs only when the first leaves a miss (runs/29, not yet run clean).
+  At this commit the second round runs only when the first leaves a miss; the clean run of this
+  flow (run 30) fails the top on one setup path (Open, below).
 - The earlier top flow (`TOP_FLOW=rounds`, eight ECO rounds, eco8) passed sign-off and every own
   check in a clean checkout brought forward between runs (run 20); it is kept for reference.
 - The project's own checks, each with a fault demonstration: layout and scan targets, scan shift
@@ -98,19 +103,28 @@ Closed:
   views (below). The block's Liberty views are written from flat timing of the routed block (runs/26).
 - The flow's final report agrees with sign-off (runs/21), and each level's Liberty gets its clock tree
   paths from the latency report with internal latency (f99483c).
-- CI (`.ci/run`, `make test`) in three lanes: the landing check of c561990 measured 817 s.
+- CI (`.ci/run`, `make test`) in three lanes: the landing check of 641c868 measured 642 s.
 - `make signoff` in three lanes after the layouts, with the first ECO round in one try (run 28).
 - The specification's Sizes section with the corrected planned sizes by unit.
 
 Open:
-- The uninterrupted `make signoff` takes 5 h 18 min (run 28, 5edaeec), against the project's aim of
-  five hours for a rebuild (run 27: 6 h 13 min). The two ECO rounds take 58 and 60 minutes and the
-  top's sign-off lane 52. The ECO stage now runs its second round only where the first leaves a miss
-  (`flow/scripts/eco_need.py`), and the tree stage gives every tile clock pin a buffer of its own so
-  that the first round's delays on those pins are read right (runs/29); in the scratch build of
-  runs/29 the first round still left 20 register pairs out of tile 7 over 30 ps (up to 39.4 ps at FF:
-  a clock net ahead of the tile's chain came back from the round's routing 11.7 ps later) and flat
-  setup at -3.4 ps, so the second round ran. No clean run has measured this commit's wall time.
+- The top at this commit's flow: run 30 (`make signoff` from an empty build folder at d295dbe,
+  3 h 50 min) ends SIGNOFF FAIL fec_top on `slack` and `record`: setup -9.8 ps at SS on
+  `bus_out[559]`, from the bus stage register in the middle of the north edge to its port on the
+  east edge, 296 um with four repair buffers and one unbuffered 155 um wire along the edge (81.5 ps),
+  launched 30 ps after the output reference. It was -6.35 ps at the tree stage already and the ECO
+  rounds did not mend it. The first round's session read it at +12.6 ps, for two causes traced in
+  runs/30: the round upsized the edge wire's driver and then timed that net on the placement
+  estimate (59.8 ps against 81.5 ps extracted), and the round's session chooses the port delays'
+  reference register before it reads the extraction (5.4 ps later than flat timing's on the
+  first round's layout). Flat hold at FF +4.3 ps, tree skew 117.7 ps, port skew 27.9 ps, IR 1.742%. The top's own
+  clock check and scan shift did not run in run 30, because make stopped that lane at the failed
+  flat timing.
+- Wall time: run 30 took 3 h 50 min at 12 threads, under the five-hour aim (run 28: 5 h 18 min), but
+  it is not a passing run. One-round closure is not reached: the first round's routed layout left one
+  tile-port pair at 30.2 ps (FF), a flat hold miss of 4.57 ps at a scan input and the setup miss
+  above, so the second round ran; the first round's detailed route also stopped once on a pin without
+  an access point and was run again by the stage.
 - Margins (the aims are the project's, beyond the specification's limits). Run 27 (the README's
   figures): setup +2.8 ps at SS against +10 ps, on `u_front.u_ingress.beat_last` to
   `u_front.u_syndrome.term_q[280]`, whose fanout net `place23391/Y` (67 loads, 62.4 fF) takes 62.0 ps
@@ -119,22 +133,23 @@ Open:
   on a BUFx2 driving `disp_syn[258]` into three tiles (runs/28). In the scratch build of this commit's
   flow (runs/29, not a clean run): setup +12.1 ps at SS (the rounds now repair to 18 ps), flat hold
   +1.2 ps at FF (worse), no pin over its slew limit across the levels with 17.4 ps to spare at SS.
+  Run 30 (clean, failed): setup -9.8 ps at SS, flat hold +4.3 ps at FF, port skew 27.9 ps.
   Port skew (30.9 ps, 13.5 ps inside the window) and IR drop (1.742%) meet theirs.
 - Slew at the tiles' inputs across the hierarchy: flat timing of run 27's routed block finds 809 pins
   inside the tiles over the kit's 320 ps, up to 680.4 ps (`g_tile[0].u_tile/hold5078/A`, on
   `disp_syn[281]`, which one BUFx3 drives into four tiles over 58.5 fF of wire), because the tile's
   Liberty views carried no limit on their inputs (runs/28). The views now carry the kit's 320 ps
   (`TILE_VIEW_INPUT_MAX_TRANSITION`), and the scratch build of runs/29 ends with no pin over its limit
-  at SS or FF; the release's layout (run 27) keeps the 809 pins until a clean run replaces it.
+  at SS or FF, as does run 30 (0 pins over their limit in the first round's flat checks, least
+  slack 6.2 ps at SS); the release's layout (run 27) keeps the 809 pins.
 - Slew on nets across a tile row is still mended in the ECO stage: the first round gave 55 drivers a
   BUFx24 (55 again in runs/29) and some pins a buffer, because the repair buffers put over a tile row
-  move to the channels after the repair has judged them. Repeater sites for those nets are not
-  planned.
+  move to the channels after the repair has judged them (54 in run 30). Repeater sites for those
+  nets, and for the pass-through bus along the die's edges (run 30's setup miss), are not planned.
 - The top's tree: 122.2 ps of tree skew at SS in sign-off (run 27; 116.9 ps in runs/29). In run 27
   tiles 0 and 4 hung on a leaf net with a 98 ps edge at their pins, and the first round's delays there
-  read 45 ps and moved the registers by about 18 (runs/29); the tree stage now puts a buffer at every
-  tile pin, but the balance step chose a BUFx2 for one of them (a 79 ps edge), and the pin buffer's
-  size is not yet held to a strong one.
+  read 45 ps and moved the registers by about 18 (runs/29); the tree stage now puts a BUFx6f or
+  BUFx12f at every tile pin (runs/30, tree skew 117.7 ps at SS in its sign-off).
 - The tile's tree: BUFx16f without dummy loads, routed and signed off in a scratch build, takes
   15.9 ps off the mean arrival at SS and 156 hold buffers, but costs the tile 10.3 ps of setup on its
   port paths (runs/25); not applied.
