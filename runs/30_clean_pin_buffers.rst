@@ -114,7 +114,11 @@ path-trace``, which now takes a port as well as a pin)::
      wires. On the first round's layout the session's reference arrives 497.0 ps and flat
      timing's 491.6 ps: 5.4 ps, the whole difference of the two readings there (on the layout routed
      once the two readings differ by 3.8 ps). That optimism is on every port path that the round's
-     session times against the reference.
+     session times against the reference. Shown on the first round's layout with
+     ``TRACE_SDC_LAST=1``, which reads the constraints after the extraction: the session then
+     takes ``u_front.u_tracker.cw_flip[6]`` (491.4 ps) and reads -10.1 ps at SS, within 0.2 ps of
+     flat timing's -9.9 ps (and the ring clock's reference becomes flat timing's,
+     ``u_ring_node.read_data[8]``).
 * The second round's session read -4.5 ps and its repair found no move that it judged to help.
 * In the scratch build of runs/29 (the same placement; tile 4 behind a BUFx2, tile 6 behind a
   pin buffer of another size) the endpoint was not among the paths that the flow's report of the

@@ -41,13 +41,14 @@ path-trace:
 # make path-trace-flow TRACE_FROM=<round or variant> TRACE_TO=<pin> [TRACE_DELAY=min]
 TRACE_FROM ?= $(notdir $(TOP_FINAL))
 TRACE_ESTIMATE ?= 0
+TRACE_SDC_LAST ?= 0
 TRACE_STAGE ?=
 .PHONY: path-trace-flow
 path-trace-flow:
 	test -n "$(TRACE_TO)"
 	$(ORFS_TOP) run RUN_SCRIPT=runs/analysis/path_trace_flow.tcl RUN_LOG_NAME_STEM=path_trace_flow_$(TRACE_FROM)$(if $(TRACE_STAGE),_$(TRACE_STAGE))_$(TRACE_DELAY) \
 	  CORNERS="slow fast" ECO_SOURCE_DIR=$(TOP_RESULTS_ROOT)/$(TRACE_FROM) TRACE_TO='$(TRACE_TO)' TRACE_DELAY=$(TRACE_DELAY) \
-	  TRACE_ESTIMATE=$(TRACE_ESTIMATE) TRACE_STAGE=$(TRACE_STAGE) > /dev/null
+	  TRACE_ESTIMATE=$(TRACE_ESTIMATE) TRACE_STAGE=$(TRACE_STAGE) TRACE_SDC_LAST=$(TRACE_SDC_LAST) > /dev/null
 	grep -q '^path_trace_flow: worst' $(TOP_ECO_LOGS)/path_trace_flow_$(TRACE_FROM)$(if $(TRACE_STAGE),_$(TRACE_STAGE))_$(TRACE_DELAY).log
 
 # The tiles' clock pins as an ECO round's session reads them (runs/analysis/clock_pin_probe.tcl):

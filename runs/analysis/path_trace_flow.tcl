@@ -16,18 +16,24 @@ set spef $::env(ECO_SOURCE_DIR)/$stage.spef
 if {[file exists $spef]} {
   set ::clock_tree_built 1
 }
-if {[file exists $spef]} {
+# With TRACE_SDC_LAST=1 the constraints are read after the extraction, as flat timing
+# reads them, so that the port delays' reference is chosen on the extracted timing
+set sdc_last [expr {[info exists ::env(TRACE_SDC_LAST)] && $::env(TRACE_SDC_LAST) eq "1" && [file exists $spef]}]
+if {[file exists $spef] && !$sdc_last} {
   read_sdc $::env(FEC_SDC)
-} else {
+} elseif {![file exists $spef]} {
   # the stage's own constraints, as the flow wrote them
   read_sdc $::env(ECO_SOURCE_DIR)/$stage.sdc
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {[file exists $spef]} {
-  set_propagated_clock [all_clocks]
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
+  if {$sdc_last} {
+    read_sdc $::env(FEC_SDC)
+  }
+  set_propagated_clock [all_clocks]
 } else {
   estimate_parasitics -placement
 }
