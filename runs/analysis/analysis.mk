@@ -25,7 +25,7 @@ top-ir-compare:
 	test $$(grep -c '^Percentage drop' $(IR_COMPARE_LOG)) = $(if $(filter 1,$(IR_COMPARE_BARE)),2,5)
 
 # One endpoint's worst path, flat (runs/analysis/path_trace.tcl; an analysis for the run
-# records): make path-trace FLAT_TOP=<results folder> TRACE_TO=<pin> [TRACE_DELAY=min]
+# records): make path-trace FLAT_TOP=<results folder> TRACE_TO=<pin or port> [TRACE_DELAY=min]
 # [TRACE_CORNER=fast] [TRACE_LOG=...]
 TRACE_DELAY ?= max
 TRACE_CORNER ?= slow
@@ -38,7 +38,8 @@ path-trace:
 	grep -q '^exit 0' $(TRACE_LOG)
 
 # the same endpoint as an ECO round's session reads it (runs/analysis/path_trace_flow.tcl):
-# make path-trace-flow TRACE_FROM=<round or variant> TRACE_TO=<pin> [TRACE_DELAY=min]
+# make path-trace-flow TRACE_FROM=<round or variant> TRACE_TO=<pin or port> [TRACE_DELAY=min]
+# [TRACE_ESTIMATE=1] [TRACE_SDC_LAST=1] (the constraints read after the extraction)
 TRACE_FROM ?= $(notdir $(TOP_FINAL))
 TRACE_ESTIMATE ?= 0
 TRACE_SDC_LAST ?= 0
