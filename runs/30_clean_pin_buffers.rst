@@ -134,6 +134,32 @@ read the constraints after the extraction (cause 2), and judge a net that the re
 its extraction scaled by the driver's change rather than on the placement estimate (cause 1). Each
 needs a run.
 
+Trial: the rounds read the constraints after the extraction
+-----------------------------------------------------------
+
+``flow/scripts/fec_top_eco.tcl`` (which every round sources) now reads the constraints after the
+extraction (cause 2). It was tried in a scratch copy of run 30's build (not a clean run), from the
+layout routed once (``single``), with ``make top-eco NUM_CORES=12``; the plans of ``single`` were
+found unchanged and reused. 21:47 to 22:55 UTC; stopped by hand during the second round's detailed
+route, once its session had read its figures::
+
+                          run 30 (old order)        trial (constraints after extraction)
+    first round before    setup -5.2 ps (session)   -8.8 ps (flat on ``single``: -9.0)
+    first round after     +12.6 (bus_out[559])      +8.9 (bus_out[559]; 99 resized, 41 inserted)
+    its routed layout     flat -9.87 SS             flat -13.23 SS (bus_out[559]; -13.2 traced)
+                          pair 30.2 ps FF, flat hold -4.57 ps / trial: pair 30.3 ps, hold -5.16 ps
+    second round before   -4.5 (session)            -13.4 (session)
+    second round after    -4.5                      -13.4 (no move found)
+
+With the constraints read after the extraction, the rounds' sessions read the endpoint as flat
+timing does (-8.8 against -9.0, -13.4 against -13.2). Cause 1 is untouched: the first round still
+read its upsized edge wire on the placement estimate (+8.9 ps in its session, -13.2 ps routed). The
+trial's path differs from run 30's in the wire from ``place21263`` (47.1 ps against 44.7) and ends
+3.3 ps worse; the 155 um edge wire stays at 81.5 ps whatever drives it, and no size or swap that
+the repair has mends the path. The fix for the endpoint is a repeater on that wire, which is
+section 3's open item. The reading order is kept in the flow, since a round that reads its ports
+as sign-off does is the premise of every round's plan; the next clean run carries it.
+
 What run 30 decides
 -------------------
 
@@ -142,4 +168,5 @@ What run 30 decides
 * One-round closure is still not reached: the first round's routed layout missed flat hold by
   4.57 ps at one scan input, one pair by 0.2 ps, and setup at one output.
 * The flow at d295dbe does not close the top: one output path, -9.8 ps at SS in sign-off and in
-  flat timing.
+  flat timing. Its limit is an unbuffered 155 um wire along the north edge (81.5 ps); the rounds
+  read it 17 to 22 ps better than flat timing, for the two causes above.

@@ -56,3 +56,4 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,util_pct,cells,
 30_clean_single,2026-12-27,fec_top,6_final,-9.0,,-3.5,0,0,,,,d295dbe,"make signoff from an empty build folder (run 30), tile pin buffers held to BUFx6f/BUFx12f; routed once: flat setup -8.97 ps SS, 53 slew pins over their limit at SS and 24 at FF, one hold miss inside a tile at FF (-3.5 ps); 4633+33 hold buffers at the tree stage, 195 at global route; detailed route 35 min 55 s"
 30_clean_single_eco,2026-12-27,fec_top,6_final,-9.9,,-4.6,0,0,,,,d295dbe,"run 30 first ECO round (19:30 to 20:16, one retry on a pin without access point); session setup +12.6 ps; decision run: one pair 30.2 ps FF, flat hold -4.57 ps (sample_count[17]/SI), flat setup -9.87 ps SS on bus_out[559]"
 30_clean_single_hold,2026-12-27,fec_top,6_final,-9.8,-9.8,4.6,0,0,10251,71.0,70792,d295dbe,"run 30 second ECO round and sign-off: make signoff 13777 s (3 h 50 min); SIGNOFF PASS fec_tile 27, SIGNOFF FAIL fec_top (slack, record): setup -9.8 ps SS on bus_out[559] (155 um unbuffered along the north edge, launch 30 ps after the output reference); flat func setup -9.8 SS / +69.1 FF, hold +3.3 SS / +4.3 FF; tree skew 117.7 ps, port skew 27.9 ps, IR 1.742%"
+30_trial_sdc_after_spef,2026-12-27,fec_top,6_final,-13.2,,-5.2,0,0,,,,d295dbe,"trial in a scratch copy of run 30's build, not a clean run: the ECO rounds read the constraints after the extraction; first round session -8.8 -> +8.9 ps (flat on its input -9.0), its routed layout flat setup -13.23 ps SS on bus_out[559], hold -5.16 ps, pair 30.3 ps FF; second round session -13.4 ps before and after (no move); stopped in the second round's detailed route"

@@ -19,13 +19,19 @@ read_db $::env(ECO_SOURCE_DIR)/6_final.odb
 set_dont_use $::env(DONT_USE_CELLS)
 
 set ::clock_tree_built 1
-read_sdc $::env(FEC_SDC)
-set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 # one extraction serves every corner loaded (the kit has one set of RC rules)
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(ECO_SOURCE_DIR)/6_final.spef
 }
+# The constraints are read after the extraction, as flat timing and sign-off read them:
+# their port delays take as reference the register nearest the clock's mean arrival,
+# chosen when they are read, and read before the extraction that choice was made on a
+# timing without wires. On run 30's first round layout the session so took a register
+# 5.4 ps later than flat timing's and read bus_out[559] at -4.5 ps where flat timing
+# reads -9.9; read after the extraction, -10.1 ps (runs/30).
+read_sdc $::env(FEC_SDC)
+set_propagated_clock [all_clocks]
 
 proc slack_line {} {
   return [format "setup %.1f ps, tns %.1f ps, hold %.1f ps" \

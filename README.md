@@ -31,10 +31,11 @@ kit's 320 ps slew, which neither level's check bounds (below, and runs/28).
 **The flow at this commit does not close the top.** The commits after 3cd7cd7 change the top's
 flow (runs/29, runs/30): the tile's views carry the kit's 320 ps slew limit on their inputs, the tree
 stage gives every tile clock pin a strong buffer of its own (BUFx6f or BUFx12f), the ECO rounds
-repair setup to 18 ps, and the ECO stage runs its second round only when flat timing of the first
-round's routed layout finds a miss (`flow/scripts/eco_need.py`). Run 30 ran `make signoff
-NUM_CORES=12 SIGNOFF_JOBS=12` uninterrupted from an empty build folder at commit d295dbe (the build
-inputs of this commit): 3 h 50 min (13,777 s), with SIGNOFF PASS fec_tile (27 checks passed) and
+repair setup to 18 ps and read the constraints after the extraction, and the ECO stage runs its
+second round only when flat timing of the first round's routed layout finds a miss
+(`flow/scripts/eco_need.py`). Run 30 ran `make signoff NUM_CORES=12 SIGNOFF_JOBS=12` uninterrupted
+from an empty build folder at commit d295dbe (this commit's flow less the rounds' reading order,
+which ran only in a scratch copy of its build): 3 h 50 min (13,777 s), with SIGNOFF PASS fec_tile (27 checks passed) and
 **SIGNOFF FAIL fec_top**: setup -9.8 ps at SS on one output, `bus_out[559]`, in sign-off and in flat
 timing (its last 155 um along the die's north edge have no repeater, and its register is clocked
 30 ps after the output reference; runs/30). So the release stays 1.0 and every figure of this
@@ -117,7 +118,10 @@ Open:
   runs/30: the round upsized the edge wire's driver and then timed that net on the placement
   estimate (59.8 ps against 81.5 ps extracted), and the round's session chooses the port delays'
   reference register before it reads the extraction (5.4 ps later than flat timing's on the
-  first round's layout). Flat hold at FF +4.3 ps, tree skew 117.7 ps, port skew 27.9 ps, IR 1.742%. The top's own
+  first round's layout). The rounds now read the constraints after the extraction (this commit's
+  flow; tried in a scratch copy of run 30's build, where the rounds' sessions then read the endpoint
+  as flat timing does, -13.4 against -13.2 ps, and no repair move mends it): the limit is the
+  unbuffered edge wire, and a repeater on it is not planned. Flat hold at FF +4.3 ps, tree skew 117.7 ps, port skew 27.9 ps, IR 1.742%. The top's own
   clock check and scan shift did not run in run 30, because make stopped that lane at the failed
   flat timing.
 - Wall time: run 30 took 3 h 50 min at 12 threads, under the five-hour aim (run 28: 5 h 18 min), but
