@@ -37,9 +37,14 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The SRAM has only a typical view, so its own arcs carry a wider derate.
+# The SRAM has only a typical view, so its own arcs carry a wider derate: 10% on its
+# delay arcs and 10% on its setup and hold checks. OpenSTA scales a setup check by the
+# late factor and a hold check by the early one, so both check factors are 1.10 (each
+# check 10% longer: 55 ps for the view's 50 ps).
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram_256x64]
+set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeram_256x64]
 
 # port electrical
 # The timing views are written without the driving cell, which write_timing_model
