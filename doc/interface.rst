@@ -89,7 +89,7 @@ Every port below is synchronous to the clock in its row, except the two resets.
    * - ``ring_out_valid``, ``ring_out_data[7:0]``
      - out
      - ``ring_clk``
-     - Ring bytes to the downstream node.
+     - Ring bytes to the downstream node. ``ring_out_data`` is 0 while ``ring_out_valid`` is low.
    * - ``scan_en``
      - in
      - both
@@ -132,7 +132,7 @@ of the burst carries the corrected symbols of degrees 543-10b down to 534-10b, a
 degrees 3 to 0 in r = 0 to 3 with ``out_data[99:40]`` zero. ``out_valid`` is high for the 55 cycles of
 a burst and ``out_start`` for its first. Bursts may be separated by idle cycles, during which
 ``out_data`` is zero. ``out_count`` and ``out_uncorr`` change only with ``out_start`` and hold their
-value until the next one.
+value until the next one or a core reset (see Resets).
 
 The first beat of a codeword's burst leaves at a fixed latency after its edge E, given in the
 specification. Codeword ends are at least 55 cycles apart, so bursts never overlap.
@@ -182,8 +182,9 @@ consecutive cycles with ``*_valid`` high, and frames may follow each other with 
      - ``DATA``
      - Register data, bits 31:24 first.
 
-Every byte leaves a node two ``ring_clk`` cycles after it arrived. A request with ``HOP`` above zero
-leaves with ``HOP`` decremented by one. A request with ``HOP`` zero is executed by this node and leaves
+Every byte leaves a node two ``ring_clk`` cycles after it arrived: a byte sampled at ``ring_clk`` edge
+n is driven on ``ring_out`` by edge n+1. A request with ``HOP`` above zero leaves with ``HOP``
+decremented by one. A request with ``HOP`` zero is executed by this node and leaves
 as a response with ``HOP`` zero. A read response carries the register's value in ``DATA``, sampled when
 the ``ADDR`` byte leaves, and a write response carries the written data. A write takes effect one cycle
 after its seventh byte, so a read right behind it sees the new value. A response passes every later node
@@ -192,13 +193,14 @@ unchanged.
 A frame that is cut short (``ring_in_valid`` low before its seventh byte) is executed by no node. It is
 passed on with ``HOP`` decremented if it got that far. Because a byte leaves before the frame is
 complete, a cut request with ``HOP`` zero still leaves marked as a response, and a cut read carries read
-data in the ``DATA`` bytes that got through.
+data in the ``DATA`` bytes that got through. A request cut after its ``CMD`` byte leaves unchanged.
 
 ``ring_out_valid`` is low from the fourth ``ring_clk`` edge after ``ring_rst_n`` falls until the reset
 ends. After the reset, a node drops incoming bytes until it sees a cycle with ``ring_in_valid`` low, so a
-frame that starts in the first cycle after the reset is dropped whole. The first frame taken is one
-whose ``CMD`` byte is sampled at the fourth edge after the reset ends, or later, behind a cycle with
-``ring_in_valid`` low.
+frame that starts in the first cycle after the reset is dropped whole. The first frame that can be
+taken is one whose ``CMD`` byte is sampled at the third edge after the reset ends, behind a cycle with
+``ring_in_valid`` low. At the third edge it is taken or dropped whole, as the reset synchronizer
+resolves, and from the fourth edge on it is taken.
 
 Registers
 ---------
@@ -274,8 +276,10 @@ returns 0 and a write to one is ignored, both with a normal response.
      - Snapshot: codewords abandoned by an early start.
 
 The counters live in the core domain, wrap at 2^32 and are cleared by a core reset. They count an
-event at ``out_start`` (the first four), at ``retry_req``, or at the abandoning start. The readable
-values are the last complete snapshot, and a ring reset clears them to 0.
+event at ``out_start`` (the first four), at ``retry_req``, or at the abandoning start. Each counter
+takes an ``out_start`` or ``retry_req`` event at the next ``clk`` edge, and an abandoning start at the
+second edge after the one that samples it. A snapshot holds the events taken before its cycle. The
+readable values are the last complete snapshot, and a ring reset clears them to 0.
 
 Collisions and ordering
 -----------------------
@@ -291,11 +295,15 @@ Collisions and ordering
        appears in the next snapshot.
    * - A write to ``SNAPSHOT`` while a snapshot is in progress, or while the core is in reset
      - Ignored. Bit 16 reads 1 from the accepted write until that snapshot completes or is dropped.
+       The ring side sees ``rst_n`` change up to 3 ``ring_clk`` cycles plus 3 ``clk`` cycles late, so a
+       write within that time after ``rst_n`` falls can be accepted and then dropped, and one within
+       that time after it rises can be ignored.
    * - A ring write to a configuration register during a codeword
      - The codeword keeps the values that were in force at its first beat. The new value applies from
        the first start that the core sees after the transfer completes. Every write to ``CONTROL``,
        ``RETRY_THRESHOLD`` or ``RETRY_LIMIT`` sends the configuration again, and writes made while the
-       core is in reset are sent when it ends.
+       core is in reset are sent when it ends. Outside a core reset, a transfer of the configuration or
+       of a snapshot completes within 6 ``ring_clk`` cycles of the write taking effect.
    * - A core reset in any cycle of a snapshot transfer
      - The readable counters keep the old snapshot, never a mix. A snapshot cut by the reset is dropped,
        bit 16 clears and the completed count does not advance. A snapshot written after the reset has
@@ -320,9 +328,10 @@ Resets
      - Effect
    * - ``rst_n`` alone
      - 8 cycles of ``clk`` and 3 of ``ring_clk``
-     - Drops every codeword in flight, clears the counters, the egress and the retry request, and closes
-       ingress. The ring registers are kept. When it ends, the core copies are reloaded from the ring
-       registers, after which ingress opens.
+     - Drops every codeword in flight, clears the counters and closes ingress. From the fourth ``clk``
+       edge after ``rst_n`` falls, ``out_valid``, ``out_start``, ``out_data``, ``out_count``,
+       ``out_uncorr`` and ``retry_req`` are 0. The ring registers are kept. When it ends, the core
+       copies are reloaded from the ring registers, after which ingress opens.
    * - ``ring_rst_n`` alone
      - 3 cycles of ``ring_clk`` and 8 of ``clk``
      - Returns the ring registers to their reset values and clears the readable snapshot. Traffic
@@ -336,8 +345,10 @@ must sample the core's reset level at least once through its synchronizer (4 ns 
 so 8 core cycles and 3 ring cycles leave a margin). The minimum for ``ring_rst_n`` keeps the ring logic
 in reset for two edges, so an acknowledge still crossing from the core cannot be taken for a new one.
 
-After ``rst_n`` rises with the ring out of reset, ingress opens within 4 ring cycles plus 7 core cycles
-and two crossing delays, about 25 core cycles. Beats before then are dropped, a start included.
+After ``rst_n`` rises, or after ``ring_rst_n`` rises where the two resets overlapped, ingress opens
+within 4 ``ring_clk`` cycles plus 7 ``clk`` cycles (about 25 ``clk`` cycles; each of the three
+synchronizers on the way is allowed one edge late to resolve). Beats before then are dropped, a start
+included.
 
 No port accepts a transfer while the logic behind it is in reset. ``bus_out`` keeps following
 ``bus_in`` through every reset.
