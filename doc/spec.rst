@@ -195,8 +195,9 @@ Memories
 --------
 
 All six SRAMs are ``fakeram_256x64`` (single port, 256 words of 64 bits) behind the wrapper
-``fec_sram_256x64``. Their Liberty view is typical only, so every path through them carries a 10%
-derate, and every figure that rests on that view is an estimate. The kit's Verilog model ORs each write
+``fec_sram_256x64``. Their Liberty view is typical only, so every delay through them and every setup
+and hold check at their pins carries a 10% derate, and every figure that rests on that view is an
+estimate. The kit's Verilog model ORs each write
 into the old word and reads X after an idle cycle. RTL and netlist simulation therefore use the
 project's own model (``tb/models/fakeram_256x64.sv``), which overwrites as the Liberty view does, and the
 design reads ``rd_out`` only in the cycle after a read.
