@@ -99,7 +99,8 @@ Closed:
   `signoff run --release` passing at both levels on its build. Release 1.0: commit e05aab2, run 27
   (6 h 13 min), likewise.
 - The earlier top flow (`TOP_FLOW=rounds`, eight ECO rounds, eco8) passed sign-off and every own
-  check in a clean checkout brought forward between runs (run 20); it is kept for reference.
+  check in a clean checkout brought forward between runs (run 20, commit 51df375, the commit at which
+  it runs); it is kept for reference, outside `make signoff` and CI.
 - The project's own checks, each with a fault demonstration: layout and scan targets, scan shift
   simulation of every chain, flat timing across the hierarchy in `sta`, the clock check, the
   four-state simulation, the hand-off SDC comparison and the views' read-back.
@@ -184,7 +185,7 @@ them. The integration notes (`doc/integration.rst`) describe the set for the swi
 | `make signoff` | Both levels from RTL to GDS (the tile first, then the top while the tile's sign-off and own checks run beside it), then three lanes side by side: the sign-off command on the top, the top's own checks, and the hand-off set with its two checks |
 | `make tile-place`, `make top-place`, `make top-eco` | The flow per level and stage (see `flow/flow.mk`); `top-eco` is the scripted ECO stage of the routed top (`TOP_ECO_ROUNDS`), each round redone only when its inputs' content changes |
 | `make top-final-round FINAL_FROM=... FINAL_ROUND=...` | One round of the ECO stage (both rounds are of this kind): slew on nets across a tile, the clock skew step at the tile ports held to sign-off's port window, delays on early port registers and the hold step, each planned from flat timing of the layout before it at SS and FF |
-| `make signoff TOP_FLOW=rounds` | The earlier top flow (variant `base`, eight ECO rounds to `eco8`, runs 16 to 20), kept for reference |
+| `make signoff TOP_FLOW=rounds` | The earlier top flow (variant `base`, eight ECO rounds to `eco8`, runs 16 to 20; last run at commit 51df375), kept for reference |
 | `make handoff`, `make handoff-sdc-check`, `make handoff-check` | The hand-off set and its checks (above) |
 | `make pictures` | The floorplan and routed pictures in `runs/` from the final layouts |
 | `make check-floorplan LEVEL=...` | The layout, floorplan and scan target check on a database |
