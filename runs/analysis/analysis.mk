@@ -64,3 +64,14 @@ clock-pin-probe:
 	  CORNERS="slow fast" ECO_SOURCE_DIR=$(TOP_RESULTS_ROOT)/$(PROBE_FROM) PROBE_INSERT="$(PROBE_INSERT)" > /dev/null
 	grep '^clock_pin_probe:' $(PROBE_LOG)
 	grep -q '^clock_pin_probe: done' $(PROBE_LOG)
+
+# Setup and hold at the SRAMs' own checks, flat (runs/analysis/sram_checks.tcl; an
+# analysis for the run records): make sram-checks FLAT_TOP=<results folder>
+# [TRACE_CORNER=fast] [SRAM_SDC=<constraints file>] [SRAM_LOG=...]
+SRAM_SDC ?= constraints/fec_top.sdc
+SRAM_LOG ?= build/checks/sram_checks/$(notdir $(FLAT_TOP)).$(TRACE_CORNER).$(notdir $(basename $(SRAM_SDC))).log
+.PHONY: sram-checks
+sram-checks:
+	$(call sta_session,../../runs/analysis/sram_checks.tcl,$(SRAM_LOG),fec_top,func,$(TRACE_CORNER),SDC=$(SRAM_SDC))
+	grep '^sram_checks:' $(SRAM_LOG)
+	grep -q '^exit 0' $(SRAM_LOG)
