@@ -61,3 +61,6 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,util_pct,cells,
 31_clean_single,2026-12-28,fec_top,6_final,-8.9,,-8.3,0,0,,,,940880a,"make signoff from an empty build folder (run 31), die-edge strips obstructed from the tile's own obstruction edge; routed once: flat setup -8.87 ps SS, 23 slew pins over their limit at SS and 5 at FF, flat hold -8.31 ps (bus_out[546] stage register D, FF); 368 tile-port pairs over 30 ps at SS, 228 at FF; 4633+33 hold buffers at the tree stage, 202 at global route; detailed route 34 min 43 s"
 31_clean_single_eco,2026-12-28,fec_top,6_final,6.7,,-4.8,0,0,,,,940880a,"run 31 first ECO round (00:59 to 02:02, one retry on a pin without access point); session setup -9.6 -> +18.0 ps; 19 BUFx24, 218 registers delayed, 146 hold-step buffers and 22 hold buffers; decision run: 3 pairs 30.5 to 30.8 ps FF (tile 0), flat hold -4.81 ps (sample_count[17]/SI), hold -0.40 ps inside tile 0 at FF; flat setup +6.72 ps SS"
 31_clean_single_hold,2026-12-28,fec_top,6_final,11.5,0,6.9,0,0,10219,70.9,70841,940880a,"run 31 second ECO round (one retry) and sign-off: make signoff 16436 s (4 h 34 min), exit 0; SIGNOFF PASS fec_tile 27, SIGNOFF PASS fec_top 29; flat func setup +11.5 SS / +112.6 FF, hold +11.2 SS / +6.7 FF, shift hold +5.8 FF; tree skew 120.5 ps, port skew 23.0 ps, worst slew 290.9 ps, IR 1.741%; own checks all pass"
+32_clean_single,2026-12-28,fec_top,6_final,-2.4,,-0.3,0,0,,,,736c5f8,"make signoff from an empty build folder (run 32), the SRAM's setup and hold checks derated 10% (-cell_check 1.10 early and late); routed once: flat setup -2.4 ps SS / +92.5 FF, 17 slew pins over their limit at SS and 18 at FF, hold -0.3 ps inside tile 0 at FF; 258 tile-port pairs over 30 ps at SS (worst 54.9), 141 at FF (60.6); 4798+37 hold buffers at the tree stage, 190 at global route; global route stage 44.5 min, detailed route 66.5 min; SRAM checks flat at FF: hold +7.0 ps with the derate, +12.0 without"
+32_clean_single_eco,2026-12-28,fec_top,6_final,3.1,,-5.3,0,0,,,,736c5f8,"run 32 first ECO round (19:53 to 20:56, no retry); session setup -2.6 -> +18.3 ps, hold +2.7 -> +5.1; 6 BUFx24, 223 registers delayed (tiles 4 5 6), 2 early port registers, 134 hold-step buffers at 136 endpoints, 82 repair buffers, 29 setup buffers, 15 hold buffers; decision run: 0 pairs over 30 ps, flat hold -5.34 ps (sample_count[17]/SI, FF); flat setup +3.1 ps SS"
+32_clean_single_hold,2026-12-28,fec_top,6_final,12.7,0,8.1,0,0,10260,71.0,71095,736c5f8,"run 32 second ECO round (no retry) and sign-off: make signoff 20722 s (5 h 45 min), exit 2: SIGNOFF PASS fec_tile 27; fec_top 28 passed, record failed on wire_length_um (1.2217e6 against run 20's 1.1969e6, 2.07%); signoff --record on the same build: SIGNOFF PASS fec_top 28 (record not applicable); setup +12.7/+70.8/+99.8 SS/TT/FF, hold +21.5/+14.7/+8.1 (estimates: SRAM typical view); flat func hold +6.7 FF, shift hold +5.8 FF; tree skew 107.3 ps, port skew 28.5 ps, worst slew 287.8 ps, IR 1.741%; SRAM checks flat: hold +8.1 ps FF (+13.1 without the check derate), setup +239.6 ps SS; own checks all pass"
