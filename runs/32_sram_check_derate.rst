@@ -1,5 +1,5 @@
 The SRAM's setup and hold checks under the typical-view derate, and the clean run at 736c5f8
-===========================================================================================
+============================================================================================
 
 The fault
 ---------
@@ -38,7 +38,7 @@ sign-off command's ``sdc`` item passed on them in an early run on run 32's synth
 (``signoff run signoff/fec_top.toml --early``: ``PASS  sdc          21 of 21 items passed``).
 
 Run 32: ``make signoff`` from an empty build folder at 736c5f8
--------------------------------------------------------------
+--------------------------------------------------------------
 
 ``make signoff NUM_CORES=12 SIGNOFF_JOBS=12`` in a fresh clone of 736c5f8 with an empty build
 folder, uninterrupted, from 16:33:46 to 22:19:08 UTC: **20,722 s (5 h 45 min)**, over the project's
