@@ -121,7 +121,7 @@ Closed:
 - The flow's final report agrees with sign-off on timing (runs/21), and each level's Liberty gets its
   clock tree paths from the latency report with internal latency (f99483c).
 - CI (`.ci/run`, `make test`) in three lanes: the last landing's check passed in 644 s; `.ci/run` in a
-  fresh clone of 24d848e with an empty HOME passed here in 1,186 s, at low priority beside run 32.
+  fresh clone of 53d2c9b with an empty HOME passed here in 735 s.
 - The specification's Sizes section with the corrected planned sizes by unit.
 
 Open:
